@@ -1,0 +1,9 @@
+read_db $::env(FAULT_INPUT)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
+write_db $::env(FAULT_OUTPUT)
