@@ -137,9 +137,14 @@ edge with ``ring_shift`` high it shifts right: ``ring_data_in`` enters bit
 host writes a configuration by shifting 208 bits, bit 0 first, and then
 asserting ``ring_update`` for one cycle.
 
-The controls are sampled in the order capture, update, shift, and one
-edge does at most one of them: ``ring_capture`` wins over
-``ring_update``, which wins over ``ring_shift``.
+The ring inputs are registered at their pins, so each control acts on
+the ring register one ``ring_clk`` edge after the edge that samples it.
+One edge does at most one of them: ``ring_capture`` wins over
+``ring_update``, which wins over ``ring_shift``. ``ring_busy`` is the
+exception: it rises on the edge that samples an accepted
+``ring_update``, so a host never sees it low while an update is on its
+way through the port register. An update is judged against
+``ring_busy`` as shown on the edge that samples it.
 
 ==========================================  ===========================================================
 request                                     outcome
@@ -156,10 +161,11 @@ any control while ``ring_rst_n`` is low     ignored
 
 ``ring_busy`` is high while a transfer is pending (from ``ring_update``
 until the core has taken the data and the handshake has returned to
-idle), while the ring is in reset, and for 4 ``ring_clk`` cycles after the
-ring reset is released, until the core's acknowledge is seen low. A host
-must wait for ``ring_busy`` low before an update; an update that does not
-is lost, and the flag says so.
+idle), while the ring is in reset, and after the ring reset is released
+for at least 4 ``ring_clk`` cycles, until the core's acknowledge is seen
+low and a status word has arrived from the core. A host must wait for
+``ring_busy`` low before an update; an update that does not is lost, and
+the flag says so.
 
 The configuration fields in the ring register are:
 
@@ -194,7 +200,10 @@ bits         field                       meaning
 
 The counters are cleared only by the core reset. The status reaches the
 ring side by its own handshake and is at most about 12 ``ring_clk``
-cycles old when captured.
+cycles old when captured. The ring side keeps its last status word
+through a ring reset, so a capture in the first cycle after a ring reset
+reads the core's status and not zeros. The core's reload request after
+a core reset travels in the same status word.
 
 Transfers, copies and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

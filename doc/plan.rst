@@ -150,16 +150,18 @@ The shadow has no reset. Its valid flag, ``req`` and the ring's state are
 reset by the ring reset. The shadow is written only by ``ring_update``,
 which is accepted only when the handshake is idle, so it never changes
 while the core may still read it. After a ring reset the ring keeps
-``ring_busy`` high for 4 ``ring_clk`` cycles and until ``ack`` is seen low,
-which at these clock rates covers the core's synchronizer and one write
-(under 10 ns in all).
+``ring_busy`` high for 4 ``ring_clk`` cycles, until ``ack`` is seen low and
+until a status word has arrived. At these clock rates that covers the
+core's synchronizer and one write (under 10 ns in all).
 
-The core asks for a reload with ``need`` after its reset. The ring answers
-with a transfer of the shadow that carries the shadow's valid flag. A
-transfer whose flag is clear makes no copy valid, answers ``need``, and
-lets ``ring_busy`` fall. Status crosses the other way by a second
-four-phase handshake that runs without pause: the core holds a snapshot
-of its counters still while its request is up.
+Status crosses the other way by a second four-phase handshake that runs
+without pause: the core holds a snapshot of its counters still while its
+request is up. The core asks for a reload with a ``need`` bit in that
+word after its reset. The ring answers with a transfer of the shadow that
+carries the shadow's valid flag. A transfer whose flag is clear makes no
+copy valid, answers ``need``, and lets ``ring_busy`` fall. The ring reads
+``need`` only from the second status word after a transfer ends, since
+the first can predate the core's taking it.
 
 Schedule
 --------
@@ -224,7 +226,10 @@ Sizing
 ------
 
 ``CONE_DEPTH`` = n is set from the first synthesis of the tile, within 6
-to 10, to come nearest 27,000 cells a tile. The record is in runs/.
+to 10, to come nearest 27,000 cells a tile. The tile synthesized to
+25,221 cells at n = 8 and 26,077 at n = 10, so n = 10. The list then
+ends at T+158, two cycles inside the 160-cycle limit. The record is
+runs/r01_tile_sizing.rst.
 
 Floorplan and clocking
 ----------------------
@@ -236,7 +241,11 @@ The tile outline is its synthesized area with scan flops, times 1.16 to
 1.33 for the clock tree and repair, over the 62% utilization target, at
 an aspect ratio of 1:1.6 (wide by tall). From the planned 3,550 um^2
 with scan flops this gives 6,640 to 7,610 um^2, or about 65 x 104 um at
-the middle of the range. The outline is set from the first synthesis.
+the middle of the range. The outline is set from the synthesis with the
+growth factor 1.25: 3,685 um^2 with scan flops at n = 10 gives a core of
+7,447 um^2 and, with a 1.08 um core margin, a die of 69.93 x 112.05 um.
+Placement is held to 58% so that the tree, hold buffers and routing
+repair have about four points on the way to 62%.
 
 All pins are on the spine edge (the bottom edge of the R0 copy). Data
 enters there and moves away from it through gather, four-vector unit,
@@ -252,9 +261,16 @@ Top
 
 The die is 2:1. Two mirrored rows of six tiles lie along a horizontal
 spine: the upper row R0 with its pins on its bottom edge, the lower row
-MX, so every tile faces the spine. With 4 um channels, a 24 um spine, a
-48 um west strip for the SRAMs and a 15 um east strip for the arbiter and
-the tau registers, a 65 x 104 um tile gives a die of about 480 x 240 um.
+MX, so every tile faces the spine. With 4 um channels, a spine of about
+26 um, a 48 um west strip for the SRAMs and an east strip for the
+arbiter and the tau registers, the 69.93 x 112.05 um tile gives a die of
+504.9 x 252.45 um.
+
+Tile k takes seed rank k. Rank 0 sits at the east end, next to the
+arbiter and the tau registers: tile k is in column 5 - k/2 counted from
+the west, in the north row for even k and the south row for odd k. The
+collection chain then delivers rank 0 first within the four cycles that
+the schedule gives it.
 
 The eight SRAMs are in the west strip as a 2 x 2 block on each side of
 the spine axis (sectors 0 to 3 north, 4 to 7 south). Their pins are all

@@ -19,8 +19,8 @@ module ttf_best_hold #(
   output logic [63:0] result_word
 );
 
-  // The last triplet leaves this stage n-6 cycles before the candidate is due at the pins, so
-  // its done pulse waits in a short line to keep the tile latency fixed.
+  // The result is ready n-5 cycles before cand_valid is due at the pin, so the done pulse waits
+  // in a short line to keep the tile latency fixed.
   localparam int WAIT_CYCLES = CONE_DEPTH - 5;
 
   // COMPARE

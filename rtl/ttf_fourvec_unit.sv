@@ -21,8 +21,8 @@ module ttf_fourvec_unit #(
   localparam logic [3:0] SEED_ENTRY = 4'(CONE_DEPTH - 1);
   localparam logic [3:0] LAST_SLOT  = 4'(NEIGHBOURS - 1);
 
-  // The enumerator is started so that triplet (0, n-2), the first to read the last neighbour,
-  // is selected in the cycle in which that entry is written.
+  // The enumerator starts before the store is complete. Triplet (0, n-2), the first to read the
+  // last neighbour, is selected in the cycle after that entry is written.
   localparam logic [4:0] START_ISSUE = 5'(CONE_DEPTH + 3);
 
   // ISSUE SEQUENCE

@@ -34,8 +34,9 @@ module ttf_gather #(
   localparam int CHARGE_BIT  = 49;
   localparam int ADDRESS_LSB = 50;
 
-  // The seed's own four-vector and the cut windows are taken over at this pair. By then the
-  // previous event has finished with the store at every cone depth up to 10.
+  // The seed's four-vector goes into the store and the cut windows are copied at this pair. At
+  // n = 10 only pairs 58 to 62 work: earlier ones overwrite windows that the previous event's
+  // last cuts still use, and later ones read the next event's seed and configuration.
   localparam logic [5:0] HANDOVER_PAIR = 6'd60;
 
   // SEED REGISTERS
@@ -122,42 +123,10 @@ module ttf_gather #(
   end
 
   // DIFFERENCES
-  logic [1:0][11:0] phi_forward;
-  logic [1:0][11:0] phi_backward;
-  logic [1:0][11:0] phi_distance;
-  logic [1:0][12:0] eta_forward;
-  logic [1:0][12:0] eta_backward;
-  logic [1:0][12:0] eta_distance;
-  logic [1:0][10:0] z_forward;
-  logic [1:0][10:0] z_backward;
-  logic [1:0][10:0] z_distance;
-  logic [1:0]       lane_valid;
-
   // Both differences are formed and the positive one is kept, so that each distance costs one
-  // carry chain.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      phi_forward[lane]  = replay_track[lane][PHI_LSB +: 12] - compare_seed[PHI_LSB +: 12];
-      phi_backward[lane] = compare_seed[PHI_LSB +: 12] - replay_track[lane][PHI_LSB +: 12];
-      phi_distance[lane] = phi_forward[lane][11] ? phi_backward[lane] : phi_forward[lane];
-
-      eta_forward[lane]  = {replay_track[lane][ETA_LSB + 11], replay_track[lane][ETA_LSB +: 12]} - {compare_seed[ETA_LSB + 11], compare_seed[ETA_LSB +: 12]};
-      eta_backward[lane] = {compare_seed[ETA_LSB + 11], compare_seed[ETA_LSB +: 12]} - {replay_track[lane][ETA_LSB + 11], replay_track[lane][ETA_LSB +: 12]};
-      eta_distance[lane] = eta_forward[lane][12] ? eta_backward[lane] : eta_forward[lane];
-
-      z_forward[lane]    = {replay_track[lane][Z0_LSB + 9], replay_track[lane][Z0_LSB +: 10]} - {compare_seed[Z0_LSB + 9], compare_seed[Z0_LSB +: 10]};
-      z_backward[lane]   = {compare_seed[Z0_LSB + 9], compare_seed[Z0_LSB +: 10]} - {replay_track[lane][Z0_LSB + 9], replay_track[lane][Z0_LSB +: 10]};
-      z_distance[lane]   = z_forward[lane][10] ? z_backward[lane] : z_forward[lane];
-
-      lane_valid[lane]   = replay_valid[lane] && in_replay && compare_present;
-      if (compare_seed[ADDRESS_LSB + 6] == 1'(lane) && pair_index == compare_seed[ADDRESS_LSB +: 6]) begin
-        lane_valid[lane] = 1'b0;
-      end
-    end
-  end
-
-  // DIFFERENCE STAGE
-  // Radii are below 2^18, so a distance of 512 or more is outside both whatever the other one is.
+  // carry chain. Radii are below 2^18, so a distance of 512 or more is outside both whatever the
+  // other one is.
+  logic [1:0]       lane_valid;
   logic [1:0]       delta_valid_q;
   logic             delta_first_q;
   logic             delta_last_q;
@@ -167,6 +136,51 @@ module ttf_gather #(
   logic [1:0][9:0]  delta_z_q;
   logic [1:0][31:0] delta_payload_q;
 
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [11:0] phi_forward;
+    logic [11:0] phi_backward;
+    logic [11:0] phi_distance;
+    logic [12:0] eta_track;
+    logic [12:0] eta_seed;
+    logic [12:0] eta_forward;
+    logic [12:0] eta_backward;
+    logic [12:0] eta_distance;
+    logic [10:0] z_track;
+    logic [10:0] z_seed;
+    logic [10:0] z_forward;
+    logic [9:0]  z_backward;
+    logic [9:0]  z_distance;
+    logic        skip;
+
+    assign phi_forward  = replay_track[lane][PHI_LSB +: 12] - compare_seed[PHI_LSB +: 12];
+    assign phi_backward = compare_seed[PHI_LSB +: 12] - replay_track[lane][PHI_LSB +: 12];
+    assign phi_distance = phi_forward[11] ? phi_backward : phi_forward;
+
+    assign eta_track    = {replay_track[lane][ETA_LSB + 11], replay_track[lane][ETA_LSB +: 12]};
+    assign eta_seed     = {compare_seed[ETA_LSB + 11], compare_seed[ETA_LSB +: 12]};
+    assign eta_forward  = eta_track - eta_seed;
+    assign eta_backward = eta_seed - eta_track;
+    assign eta_distance = eta_forward[12] ? eta_backward : eta_forward;
+
+    assign z_track      = {replay_track[lane][Z0_LSB + 9], replay_track[lane][Z0_LSB +: 10]};
+    assign z_seed       = {compare_seed[Z0_LSB + 9], compare_seed[Z0_LSB +: 10]};
+    assign z_forward    = z_track - z_seed;
+    assign z_backward   = 10'(z_seed - z_track);
+    assign z_distance   = z_forward[10] ? z_backward : z_forward[9:0];
+
+    assign skip             = compare_seed[ADDRESS_LSB + 6] == 1'(lane) && pair_index == compare_seed[ADDRESS_LSB +: 6];
+    assign lane_valid[lane] = replay_valid[lane] && in_replay && compare_present && !skip;
+
+    always_ff @(posedge clk) begin
+      delta_phi_q[lane]     <= phi_distance[8:0];
+      delta_eta_q[lane]     <= eta_distance[8:0];
+      delta_far_q[lane]     <= |phi_distance[11:9] || |eta_distance[12:9];
+      delta_z_q[lane]       <= z_distance;
+      delta_payload_q[lane] <= {replay_track[lane][CHARGE_BIT], replay_track[lane][ETA_LSB + 4 +: 8], replay_track[lane][PHI_LSB + 4 +: 8], replay_track[lane][PT_LSB +: 15]};
+    end
+  end
+
+  // DIFFERENCE STAGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delta_valid_q <= 2'b0;
@@ -176,16 +190,6 @@ module ttf_gather #(
       delta_valid_q <= lane_valid;
       delta_first_q <= replay_first;
       delta_last_q  <= replay_last && in_replay;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      delta_phi_q[lane]     <= phi_distance[lane][8:0];
-      delta_eta_q[lane]     <= eta_distance[lane][8:0];
-      delta_far_q[lane]     <= |phi_distance[lane][11:9] || |eta_distance[lane][12:9];
-      delta_z_q[lane]       <= z_distance[lane][9:0];
-      delta_payload_q[lane] <= {replay_track[lane][CHARGE_BIT], replay_track[lane][ETA_LSB + 4 +: 8], replay_track[lane][PHI_LSB + 4 +: 8], replay_track[lane][PT_LSB +: 15]};
     end
   end
 
@@ -228,14 +232,19 @@ module ttf_gather #(
   end
 
   // COMPARE STAGE
+  // Only the valid flag is reset. rst_n arrives late from the spine, so it is kept out of the
+  // radius compares.
   logic [1:0][18:0] distance;
   logic [1:0]       inside_cone;
   logic [1:0]       inside_annulus;
-  logic [1:0]       cone_hit_q;
-  logic [1:0]       annulus_hit_q;
+  logic [1:0]       compare_valid_q;
+  logic [1:0]       inside_cone_q;
+  logic [1:0]       inside_annulus_q;
   logic             compare_first_q;
   logic             compare_last_q;
   logic [1:0][31:0] compare_payload_q;
+  logic [1:0]       cone_hit;
+  logic [1:0]       annulus_hit;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -247,21 +256,24 @@ module ttf_gather #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cone_hit_q      <= 2'b0;
-      annulus_hit_q   <= 2'b0;
+      compare_valid_q <= 2'b0;
       compare_first_q <= 1'b0;
       compare_last_q  <= 1'b0;
     end else begin
-      cone_hit_q      <= square_valid_q & z_inside_q & ~square_far_q & inside_cone;
-      annulus_hit_q   <= square_valid_q & z_inside_q & ~square_far_q & inside_annulus;
+      compare_valid_q <= square_valid_q & z_inside_q & ~square_far_q;
       compare_first_q <= square_first_q;
       compare_last_q  <= square_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    inside_cone_q     <= inside_cone;
+    inside_annulus_q  <= inside_annulus;
     compare_payload_q <= square_payload_q;
   end
+
+  assign cone_hit    = compare_valid_q & inside_cone_q;
+  assign annulus_hit = compare_valid_q & inside_annulus_q;
 
   // FREE SLOTS
   // Lane A takes the first free slot and lane B the one after it, so a full list takes no
@@ -280,8 +292,8 @@ module ttf_gather #(
   assign filled_now  = compare_first_q ? '0 : filled_q;
   assign first_free  = ~filled_now & {filled_now[NEIGHBOURS-2:0], 1'b1};
   assign second_free = {first_free[NEIGHBOURS-2:0], 1'b0};
-  assign write_a     = {NEIGHBOURS{cone_hit_q[0]}} & first_free;
-  assign write_b     = {NEIGHBOURS{cone_hit_q[1]}} & (cone_hit_q[0] ? second_free : first_free);
+  assign write_a     = {NEIGHBOURS{cone_hit[0]}} & first_free;
+  assign write_b     = {NEIGHBOURS{cone_hit[1]}} & (cone_hit[0] ? second_free : first_free);
   assign filled_next = filled_now | write_a | write_b;
 
   always_ff @(posedge clk) begin
@@ -321,8 +333,8 @@ module ttf_gather #(
   logic [15:0] isolation_next;
 
   assign isolation_total = {2'b0, compare_first_q ? 16'd0 : isolation_q}
-                         + {3'b0, annulus_hit_q[0] ? compare_payload_q[0][14:0] : 15'd0}
-                         + {3'b0, annulus_hit_q[1] ? compare_payload_q[1][14:0] : 15'd0};
+                         + {3'b0, annulus_hit[0] ? compare_payload_q[0][14:0] : 15'd0}
+                         + {3'b0, annulus_hit[1] ? compare_payload_q[1][14:0] : 15'd0};
   assign isolation_next  = |isolation_total[17:16] ? 16'hffff : isolation_total[15:0];
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,6 @@
 // Seed tile: finds the best three-prong triplet around one seed of each replayed event.
 module ttf_tile #(
-  parameter int CONE_DEPTH = 8
+  parameter int CONE_DEPTH = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,

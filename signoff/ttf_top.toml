@@ -21,9 +21,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ttf_tile"
-lef = "build/views/ttf_tile.lef"
+lef = "build/ttf_top/tile/ttf_tile.lef"
 gds = "build/ttf_tile/final.gds"
-lib = { slow = "build/views/ttf_tile_ss.lib", typical = "build/views/ttf_tile_tt.lib", fast = "build/views/ttf_tile_ff.lib" }
+lib = { slow = "build/ttf_top/tile/ttf_tile_ss.lib", typical = "build/ttf_top/tile/ttf_tile_tt.lib", fast = "build/ttf_top/tile/ttf_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,2 +1,2 @@
 source constraints/ttf_tile_func.sdc
-unset_output_delay [get_ports cand_data*]
+unset_output_delay -clock clk [get_ports cand_data*]

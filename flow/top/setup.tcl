@@ -1,0 +1,5 @@
+# SLOW CORNER
+source $platform/liberty_suppressions.tcl
+read_libraries SS
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_liberty $::env(TILE_VIEWS)/ttf_tile_ss.lib

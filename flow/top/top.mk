@@ -1,0 +1,74 @@
+TOP_BUILD := build/ttf_top
+TOP_THREADS ?= $(NUM_CORES)
+TILE_VIEWS ?= $(TOP_BUILD)/tile
+TILE_PLACED ?= build/ttf_tile/7_place.odb
+TOP_EARLY ?= $(TOP_BUILD)/4_place.odb
+
+TOP_STAGE := flow/common/stage.sh
+TOP_COMMON := flow/top/setup.tcl flow/common/tile.tcl $(sort $(wildcard constraints/ttf_top_*.sdc))
+TILE_VIEW_FILES := $(TILE_VIEWS)/ttf_tile.lef $(TILE_VIEWS)/ttf_tile_ss.lib
+TOP_DONT_USE := $(TILE_DONT_USE)
+
+# The shared helpers in flow/common/tile.tcl take the build folder and the barred cells from TILE_BUILD and TILE_DONT_USE.
+TOP_OPENROAD := env TILE_BUILD=$(TOP_BUILD) TILE_DONT_USE='$(TOP_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) \
+  openroad -threads $(TOP_THREADS) -exit -no_init -no_splash
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+  WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
+  TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+  NUM_CORES=$(TOP_THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+TOP_ORFS_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/ttf_top/base
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture tile-abstract signoff-early-top top-folders
+
+top-folders:
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TILE_VIEWS)
+
+# SYNTHESIS
+# ORFS stops at the netlist, and the Tcl stages below read the committed SDC themselves.
+top-synth: top-folders tile-abstract
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/synth.stamp -o $(TOP_BUILD)/1_synth.v \
+	  $(sort $(wildcard rtl/*.sv)) flow/top/config.mk $(TILE_VIEW_FILES) -- \
+	  sh -c "$(TOP_ORFS) clean_synth && $(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v \
+	    && cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v"
+
+# PHYSICAL STAGES
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/floorplan.stamp -o $(TOP_BUILD)/2_floorplan.odb \
+	  $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_COMMON) $(TILE_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/floorplan.log flow/top/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/pdn.stamp -o $(TOP_BUILD)/3_pdn.odb \
+	  $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl flow/common/tile.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/pdn.log flow/top/pdn.tcl
+
+top-place: top-pdn
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/place.stamp -o $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/4_place.def \
+	  $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_COMMON) $(TILE_VIEW_FILES) -- \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/top/place.tcl
+
+top-picture: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/picture.stamp -o $(TOP_BUILD)/ttf_top_place.png \
+	  $(TOP_BUILD)/4_place.def flow/top/picture.py $(TILE_VIEWS)/ttf_tile.lef -- \
+	  $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD) $(TILE_VIEWS) $(TOP_BUILD)/ttf_top_place.png
+
+# TILE VIEWS
+# Each corner is written in a session of its own. With several corners loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
+tile-abstract: top-folders tile-place
+	for corner in SS FF TT; do \
+	  views="-o $(TILE_VIEWS)/ttf_tile_$$(echo $$corner | tr A-Z a-z).lib"; \
+	  [ $$corner = SS ] && views="$$views -o $(TILE_VIEWS)/ttf_tile.lef"; \
+	  $(TOP_STAGE) $(TOP_BUILD)/stamps/abstract_$$corner.stamp $$views \
+	    $(TILE_PLACED) flow/abstract/write_views.tcl flow/common/tile.tcl $(sort $(wildcard constraints/ttf_tile_*.sdc)) -- \
+	    env TILE_DB=$(TILE_PLACED) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
+	      -log $(TOP_BUILD)/logs/abstract_$$corner.log flow/abstract/write_views.tcl || exit 1; \
+	done
+
+# EARLY SIGNOFF
+signoff-early-top: $(if $(filter %.v,$(TOP_EARLY)),top-synth,top-place)
+	signoff run signoff/ttf_top.toml --early $(TOP_EARLY)
