@@ -1,4 +1,4 @@
-CONE_DEPTH ?= 8
+CONE_DEPTH ?= 10
 BUILD ?= ../build/model
 CASES ?= ../tests/cases
 PYTHON ?= python3

@@ -10,6 +10,7 @@
 #include <sys/stat.h>
 
 #include "ttf_model.h"
+#include "ttf_tables.h"
 
 #define GEV 32
 #define MAX_CONFIGS 4
@@ -122,6 +123,13 @@ static void set_truncate(struct track_set *set)
         }
     }
     set->count = kept;
+}
+
+static void set_to_event(const struct track_set *set, struct ttf_event *event)
+{
+    ttf_event_clear(event);
+    for (unsigned k = 0; k < set->count; k++)
+        ttf_event_add(event, set->word[k], ttf_track_sector(set->word[k]) >= 4);
 }
 
 /* PHYSICS */
@@ -259,6 +267,216 @@ static void config_event(struct track_set *set)
                   random_range(-1200, 1200), 60);
 
     add_background(set, z_vertex, random_range(20, 60), 2 * GEV + GEV * 9 / 10);
+    set_truncate(set);
+    set_shuffle(set);
+}
+
+/* CLUSTERS */
+
+static int square_root(uint32_t value)
+{
+    uint32_t low = 0;
+    uint32_t high = 65536;
+
+    while (high - low > 1) {
+        uint32_t middle = (low + high) / 2;
+        if ((uint64_t)middle * middle <= value)
+            low = middle;
+        else
+            high = middle;
+    }
+    return (int)low;
+}
+
+/* Offset with dphi^2 + deta^2 exactly r2, drawn from every such pair */
+static void exact_offset(uint32_t r2, int *dphi, int *deta)
+{
+    int found = 0;
+
+    for (int a = 0; (uint32_t)(a * a) <= r2; a++) {
+        int b = square_root(r2 - (uint32_t)(a * a));
+
+        if ((uint32_t)(b * b) != r2 - (uint32_t)(a * a))
+            continue;
+        found++;
+        if (random_range(1, found) == 1) {
+            *dphi = a;
+            *deta = b;
+        }
+    }
+    if (!found)
+        fatal("%u is not a sum of two squares", r2);
+    if (random_chance(50))
+        *dphi = -*dphi;
+    if (random_chance(50))
+        *deta = -*deta;
+}
+
+/* Offset strictly between two radii squared */
+static void ring_offset(uint32_t inner_r2, uint32_t outer_r2, int *dphi, int *deta)
+{
+    int outer = square_root(outer_r2);
+
+    do {
+        *dphi = random_range(-outer, outer);
+        *deta = random_range(-outer, outer);
+    } while ((uint32_t)(*dphi * *dphi + *deta * *deta) <= inner_r2
+             || (uint32_t)(*dphi * *dphi + *deta * *deta) >= outer_r2);
+}
+
+static uint64_t offset_track(uint64_t seed, int pt, int dphi, int deta, int dz, unsigned charge)
+{
+    int eta = ttf_track_eta(seed) + deta;
+    int z0 = ttf_track_z0(seed) + dz;
+
+    if (eta < -2048 || eta > 2047 || z0 < -512 || z0 > 511)
+        fatal("offset track out of range");
+    return make_track(pt, (int)ttf_track_phi(seed) + dphi, eta, z0, charge);
+}
+
+static int random_dz(int dz_max)
+{
+    return random_chance(50) ? random_range(0, dz_max) : -random_range(0, dz_max);
+}
+
+/*
+ * Tracks exactly on and one LSB outside the cone, the annulus and the z window of a seed. Any bit of a window
+ * register that flips moves one of them across, and the isolation sum shows it.
+ */
+static void add_boundary_tracks(struct track_set *set, uint64_t seed, const struct ttf_config *config, int pt_min,
+                                int pt_max)
+{
+    int dz_max = (int)config->dz_max;
+    int sign = random_chance(50) ? 1 : -1;
+    int dphi;
+    int deta;
+
+    exact_offset(config->cone_r2, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, random_dz(dz_max),
+                              (unsigned)random_range(0, 1)));
+    exact_offset(config->cone_r2 + 1, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, random_dz(dz_max),
+                              (unsigned)random_range(0, 1)));
+    exact_offset(config->annulus_r2, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, random_dz(dz_max),
+                              (unsigned)random_range(0, 1)));
+    exact_offset(config->annulus_r2 + 1, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, random_dz(dz_max),
+                              (unsigned)random_range(0, 1)));
+
+    ring_offset(config->cone_r2, config->annulus_r2, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, sign * dz_max,
+                              (unsigned)random_range(0, 1)));
+    ring_offset(config->cone_r2, config->annulus_r2, &dphi, &deta);
+    set_add(set, offset_track(seed, random_range(pt_min, pt_max), dphi, deta, -sign * (dz_max + 1),
+                              (unsigned)random_range(0, 1)));
+}
+
+/* Uniform in the disk of radius squared r2 */
+static void disk_offset(uint32_t r2, int *dphi, int *deta)
+{
+    int radius = square_root(r2);
+
+    do {
+        *dphi = random_range(-radius, radius);
+        *deta = random_range(-radius, radius);
+    } while ((uint32_t)(*dphi * *dphi + *deta * *deta) > r2);
+}
+
+enum { CLUSTERS_MAX = 12, CLUSTER_TRACKS_MAX = 16 };
+
+/*
+ * Up to twelve seeds, each with nine or more cone tracks of about equal pT, so that the best triplet can sit in any
+ * pair of slots and the lists depend on slots 7 and 8. Seeds are spread round phi, so most ranks keep a candidate.
+ */
+static void cluster_event(struct track_set *set, const struct ttf_config *config, int edge_seeds)
+{
+    uint64_t seed[CLUSTERS_MAX];
+    uint64_t cone[CLUSTERS_MAX][CLUSTER_TRACKS_MAX];
+    int cone_count[CLUSTERS_MAX];
+    int z_vertex = random_range(-150, 150);
+    int clusters = random_range(7, CLUSTERS_MAX);
+    int base = random_range(0, 4095);
+    int pt_soft = (int)config->seed_pt_min - 1;
+    int rounds = 0;
+
+    set->count = 0;
+
+    /* Seeds, the first two exactly on or one LSB outside the overlap radius */
+    for (int k = 0; k < clusters; k++) {
+        int phi = base + k * 4096 / clusters + random_range(-25, 25);
+        int eta = random_range(-1300, 1300);
+        int pt = random_pt(10 * GEV, 80 * GEV);
+
+        if (k == 1) {
+            int dphi;
+            int deta;
+
+            exact_offset(config->overlap_r2 + (uint32_t)random_range(0, 1), &dphi, &deta);
+            phi = (int)ttf_track_phi(seed[0]) + dphi;
+            eta = ttf_track_eta(seed[0]) + deta;
+        }
+
+        /* A seed right at the threshold */
+        if (k == 2 && random_chance(40))
+            pt = (int)config->seed_pt_min;
+        seed[k] = make_track(pt, phi, eta, z_vertex + random_range(-2, 2), (unsigned)random_range(0, 1));
+        set_add(set, seed[k]);
+    }
+
+    /* Cone tracks, a few of them hard prongs that are seeds of their own */
+    for (int k = 0; k < clusters; k++) {
+        cone_count[k] = TTF_NEIGHBOURS_MAX + (clusters <= 9 ? random_range(0, 3) : random_range(0, 1));
+        for (int t = 0; t < cone_count[k]; t++) {
+            int pt = t < 2 && random_chance(20) ? (int)ttf_track_pt(seed[k]) * random_range(30, 90) / 100
+                                                : random_range(GEV, pt_soft);
+            int dphi;
+            int deta;
+
+            disk_offset(config->cone_r2 - 300, &dphi, &deta);
+            cone[k][t] = offset_track(seed[k], pt, dphi, deta, random_dz((int)config->dz_max - 2),
+                                      (unsigned)random_range(0, 1));
+        }
+        if (cone_count[k] > rounds)
+            rounds = cone_count[k];
+    }
+
+    /* Round robin, so that truncation takes from every cluster alike */
+    for (int t = 0; t < rounds; t++) {
+        for (int k = 0; k < clusters; k++) {
+            if (t < cone_count[k])
+                set_add(set, cone[k][t]);
+        }
+
+        /* Window edges round a few seeds */
+        if (t == TTF_NEIGHBOURS_MAX - 1) {
+            for (int b = edge_seeds > 0 ? edge_seeds : (clusters <= 10 ? random_range(2, 4) : 1); b > 0; b--)
+                add_boundary_tracks(set, seed[random_range(0, clusters - 1)], config, GEV / 2, pt_soft);
+        }
+    }
+
+    /* Pile-up inside the cone radius */
+    for (int k = 0; k < clusters; k++) {
+        int dphi;
+        int deta;
+
+        if (clusters > 10 || !random_chance(30))
+            continue;
+        disk_offset(config->cone_r2, &dphi, &deta);
+        set_add(set, offset_track(seed[k], random_range(GEV, pt_soft), dphi, deta,
+                                  (random_chance(50) ? 1 : -1) * random_range((int)config->dz_max + 1,
+                                                                              (int)config->dz_max + 30),
+                                  (unsigned)random_range(0, 1)));
+    }
+
+    /* Lone seeds and soft background */
+    for (int k = random_range(0, 2); k > 0; k--)
+        set_add(set, make_track(random_pt((int)config->seed_pt_min, 30 * GEV), random_range(0, 4095),
+                                random_range(-1600, 1600), z_vertex + random_range(-30, 30),
+                                (unsigned)random_range(0, 1)));
+    for (int k = random_range(0, 10); k > 0; k--)
+        set_add(set, make_track(random_range(GEV, pt_soft), random_range(0, 4095), random_range(-1600, 1600),
+                                random_range(-400, 400), (unsigned)random_range(0, 1)));
     set_truncate(set);
     set_shuffle(set);
 }
@@ -544,6 +762,23 @@ static int lists_distinguish(const struct ttf_event *event, const struct ttf_con
     return 1;
 }
 
+/* Every configuration gives its own list, empty or not */
+static int lists_differ(const struct ttf_event *event, const struct ttf_config *configs, unsigned count)
+{
+    for (int depth = TTF_CONE_DEPTH_MIN; depth <= TTF_CONE_DEPTH_MAX; depth++) {
+        struct ttf_event_result result[MAX_CONFIGS];
+
+        for (unsigned c = 0; c < count; c++) {
+            ttf_event_list(event, &configs[c], depth, &result[c]);
+            for (unsigned other = 0; other < c; other++) {
+                if (same_list(&result[c], &result[other]))
+                    return 0;
+            }
+        }
+    }
+    return 1;
+}
+
 static void add_distinguishing_frame(struct stimulus *stimulus, int mixtures, unsigned *tries_total)
 {
     struct ttf_cycle cycles[FRAME_CAPACITY];
@@ -633,6 +868,223 @@ struct case_stats {
     long bytes;
 };
 
+/* An update takes effect about this long after the bench starts shifting it, and frames close to it are left out */
+#define CONFIG_SETTLE_EARLY 2000
+#define CONFIG_SETTLE_LATE 2900
+
+static int frame_config(const struct stimulus *stimulus, uint32_t cycle)
+{
+    int config = 0;
+
+    for (unsigned c = 1; c < stimulus->configs; c++) {
+        if (cycle >= stimulus->apply_cycle[c] + CONFIG_SETTLE_LATE)
+            config = (int)c;
+        else if (cycle >= stimulus->apply_cycle[c] + CONFIG_SETTLE_EARLY)
+            return -1;
+    }
+    return config;
+}
+
+/* Lists at two depths, and the slots that the kept candidates use in each tile and bank */
+static void report_depth(const struct stimulus *stimulus, int depth)
+{
+    uint32_t i_seen[TTF_SEEDS][2];
+    uint32_t j_seen[TTF_SEEDS][2];
+    uint32_t i_all = 0;
+    uint32_t j_all = 0;
+    unsigned good = 0;
+    unsigned differ = 0;
+    unsigned seeds = 0;
+    unsigned full = 0;
+    unsigned late = 0;
+    unsigned covered = 0;
+
+    memset(i_seen, 0, sizeof i_seen);
+    memset(j_seen, 0, sizeof j_seen);
+    for (unsigned n = 0; n + 2 < (unsigned)depth; n++)
+        i_all |= UINT32_C(1) << n;
+    for (unsigned n = 1; n + 1 < (unsigned)depth; n++)
+        j_all |= UINT32_C(1) << n;
+
+    for (size_t e = 0; e < stimulus->frames; e++) {
+        const struct recorded_frame *frame = &stimulus->frame[e];
+        const struct ttf_config *config;
+        struct ttf_event_result shallow;
+        struct ttf_event_result deep;
+        struct ttf_replay replay;
+        unsigned bank = good % 2;
+
+        if (!(frame->flags & TTF_FRAME_GOOD))
+            continue;
+        good++;
+        if (frame_config(stimulus, frame->cycle) < 0)
+            continue;
+        config = &stimulus->config[frame_config(stimulus, frame->cycle)];
+        ttf_event_list(&frame->event, config, 8, &shallow);
+        ttf_event_list(&frame->event, config, 10, &deep);
+        differ += !same_list(&shallow, &deep);
+
+        ttf_replay_event(&frame->event, &replay);
+        ttf_event_list(&frame->event, config, depth, &deep);
+        for (unsigned k = 0; k < TTF_SEEDS; k++) {
+            struct ttf_tile_trace trace;
+            uint64_t word = deep.list[k];
+
+            if (!deep.seed[k].valid)
+                continue;
+            seeds++;
+            ttf_tile(&deep.seed[k], &replay, config, depth, &trace);
+            full += trace.cone_tracks >= TTF_NEIGHBOURS_MAX;
+            if (word == TTF_NULL_WORD)
+                continue;
+            i_seen[k][bank] |= UINT32_C(1) << ((word >> 54) & 0xf);
+            j_seen[k][bank] |= UINT32_C(1) << ((word >> 58) & 0xf);
+            late += ((word >> 58) & 0xf) >= 7;
+        }
+    }
+    for (unsigned k = 0; k < TTF_SEEDS; k++)
+        covered += (i_seen[k][0] & i_seen[k][1] & i_all) == i_all && (j_seen[k][0] & j_seen[k][1] & j_all) == j_all;
+
+    printf("%-9s   lists differ between depth 8 and 10 in %u of %u good events; %u of %u seeds have 9 or more "
+           "cone tracks; %u kept candidates use slot 7 or 8; %u tiles see every i and j in both banks\n", "",
+           differ, good, full, seeds, late, covered);
+}
+
+/* Bits of the seed threshold and the overlap radius that change some list when flipped */
+static void report_event_fields(const struct stimulus *stimulus, int depth)
+{
+    uint32_t threshold_shown = 0;
+    uint32_t overlap_shown = 0;
+
+    for (size_t e = 0; e < stimulus->frames; e++) {
+        const struct recorded_frame *frame = &stimulus->frame[e];
+        struct ttf_event_result result;
+
+        if (!(frame->flags & TTF_FRAME_GOOD))
+            continue;
+        ttf_event_list(&frame->event, &stimulus->config[0], depth, &result);
+        for (unsigned b = 0; b < 18; b++) {
+            struct ttf_config flipped = stimulus->config[0];
+            struct ttf_event_result other;
+
+            if (b < 15 && !((threshold_shown >> b) & 1)) {
+                flipped.seed_pt_min ^= UINT32_C(1) << b;
+                ttf_event_list(&frame->event, &flipped, depth, &other);
+                if (!same_list(&result, &other))
+                    threshold_shown |= UINT32_C(1) << b;
+                flipped = stimulus->config[0];
+            }
+            if (!((overlap_shown >> b) & 1)) {
+                flipped.overlap_r2 ^= UINT32_C(1) << b;
+                ttf_event_list(&frame->event, &flipped, depth, &other);
+                if (!same_list(&result, &other))
+                    overlap_shown |= UINT32_C(1) << b;
+            }
+        }
+    }
+    printf("%-9s   seed_pt_min bits shown %04x of 7fff, overlap_r2 bits shown %05x of 3ffff\n", "", threshold_shown,
+           overlap_shown);
+}
+
+/* Window fields of the tile, as its configuration registers hold them */
+static const struct {
+    size_t offset;
+    unsigned width;
+} window_bits[] = {
+    {offsetof(struct ttf_config, cone_r2), 18},
+    {offsetof(struct ttf_config, annulus_r2), 18},
+    {offsetof(struct ttf_config, dz_max), 10},
+    {offsetof(struct ttf_config, m2_min), 32},
+    {offsetof(struct ttf_config, m2_max), 32},
+    {offsetof(struct ttf_config, pt2_min), 32},
+    {offsetof(struct ttf_config, pt2_max), 32},
+};
+
+enum { WINDOW_BIT_FIELDS = sizeof window_bits / sizeof window_bits[0] };
+
+/* A bit stuck at 0 shows under a configuration that has it set, and one stuck at 1 under one that has it clear */
+static uint32_t stuck_shown[2][TTF_SEEDS][WINDOW_BIT_FIELDS];
+
+static uint32_t field_value(const struct ttf_config *config, unsigned field)
+{
+    return *(const uint32_t *)((const char *)config + window_bits[field].offset);
+}
+
+/* Window bits that some list entry shows, in every tile, under each configuration */
+static void report_windows(const struct stimulus *stimulus, int depth)
+{
+    for (unsigned c = 0; c < stimulus->configs; c++) {
+        const struct ttf_config *config = &stimulus->config[c];
+        uint32_t shown[TTF_SEEDS][WINDOW_BIT_FIELDS];
+        unsigned total = 0;
+        unsigned count = 0;
+
+        memset(shown, 0, sizeof shown);
+        for (size_t e = 0; e < stimulus->frames; e++) {
+            const struct recorded_frame *frame = &stimulus->frame[e];
+            struct ttf_event_result result;
+            struct ttf_replay replay;
+
+            if (!(frame->flags & TTF_FRAME_GOOD) || frame_config(stimulus, frame->cycle) != (int)c)
+                continue;
+            ttf_event_list(&frame->event, config, depth, &result);
+            ttf_replay_event(&frame->event, &replay);
+            for (unsigned k = 0; k < TTF_SEEDS; k++) {
+                int hidden = 0;
+
+                /* A change is seen unless a kept seed of lower rank is near */
+                for (unsigned j = 0; j < k; j++)
+                    hidden |= result.list[j] != TTF_NULL_WORD
+                        && ttf_delta_r2(result.seed[k].track, result.seed[j].track) <= config->overlap_r2;
+                if (!result.seed[k].valid || hidden)
+                    continue;
+                for (unsigned f = 0; f < WINDOW_BIT_FIELDS; f++) {
+                    for (unsigned b = 0; b < window_bits[f].width; b++) {
+                        struct ttf_config flipped = *config;
+
+                        if ((shown[k][f] >> b) & 1)
+                            continue;
+                        *(uint32_t *)((char *)&flipped + window_bits[f].offset) ^= UINT32_C(1) << b;
+                        if (ttf_tile(&result.seed[k], &replay, &flipped, depth, 0) != result.candidate[k])
+                            shown[k][f] |= UINT32_C(1) << b;
+                    }
+                }
+            }
+        }
+
+        for (unsigned k = 0; k < TTF_SEEDS; k++) {
+            for (unsigned f = 0; f < WINDOW_BIT_FIELDS; f++) {
+                uint32_t value = field_value(config, f);
+
+                stuck_shown[0][k][f] |= shown[k][f] & value;
+                stuck_shown[1][k][f] |= shown[k][f] & ~value;
+                for (unsigned b = 0; b < window_bits[f].width; b++) {
+                    total++;
+                    count += (shown[k][f] >> b) & 1;
+                }
+            }
+        }
+        printf("%-9s   configuration %u: %u of %u window bits of the twelve tiles change a list entry when flipped\n", "",
+               c, count, total);
+    }
+}
+
+static void report_stuck_windows(void)
+{
+    unsigned total = 0;
+    unsigned count = 0;
+
+    for (unsigned k = 0; k < TTF_SEEDS; k++) {
+        for (unsigned f = 0; f < WINDOW_BIT_FIELDS; f++) {
+            for (unsigned b = 0; b < window_bits[f].width; b++) {
+                total += 2;
+                count += ((stuck_shown[0][k][f] >> b) & 1) + ((stuck_shown[1][k][f] >> b) & 1);
+            }
+        }
+    }
+    printf("window register bits of the twelve tiles stuck at 0 or 1 that some case shows: %u of %u\n", count, total);
+}
+
 static void write_case(const struct stimulus *stimulus, const char *root, int depth)
 {
     static const char *const files[] = {"counts.hex", "stim.hex", "cfg.hex", "events.hex", "expect.hex"};
@@ -705,6 +1157,9 @@ static void write_case(const struct stimulus *stimulus, const char *root, int de
 
     printf("%-9s %6zu cycles %4zu frames %4u good %3u bad %3u resync %8ld bytes\n", stimulus->name,
            stimulus->cycles, stimulus->frames, stats.good, stats.bad, stats.resync, stats.bytes);
+    report_depth(stimulus, depth);
+    report_windows(stimulus, depth);
+    report_event_fields(stimulus, depth);
     for (unsigned c = 0; c < stimulus->configs; c++)
         printf("%-9s   configuration %u at cycle %5" PRIu32 ": %5u entries non-null, %4u dropped by overlap\n",
                "", c, stimulus->apply_cycle[c], stats.kept[c], stats.found[c] - stats.kept[c]);
@@ -738,11 +1193,432 @@ static struct ttf_config workload_config(void)
 
 static struct ttf_config update_configs[3];
 
+/*
+ * Near 10, 3 and 11 GeV seeds, cones of 100, 160 and 120 and pT up to 250, 300 and 350 GeV. The values are not
+ * round, so that between them and the workload configuration most bits of each field are set in one and clear in
+ * another. Each radius squared and the value above it are sums of two squares, and each pT^2 limit is one that
+ * three tracks can reach exactly.
+ */
 static void set_update_configs(void)
 {
-    update_configs[0] = make_config(10 * GEV, 100, 220, 8, 40, 32, 2600, 8 * 8 * 1024, 250 * 250 * 1024);
-    update_configs[1] = make_config(3 * GEV, 160, 360, 20, 300, 128, 4500, 7 * 7 * 1024, 300 * 300 * 1024);
-    update_configs[2] = make_config(11 * GEV, 120, 250, 10, 60, 48, 3000, 10 * 10 * 1024, 350 * 350 * 1024);
+    update_configs[0] = (struct ttf_config){.seed_pt_min = 321, .cone_r2 = 10161, .annulus_r2 = 48401, .dz_max = 9,
+                                            .overlap_r2 = 1768, .m2_min = 37, .m2_max = 2613, .pt2_min = 66345,
+                                            .pt2_max = 63999629};
+    update_configs[1] = (struct ttf_config){.seed_pt_min = 95, .cone_r2 = 25609, .annulus_r2 = 129652, .dz_max = 86,
+                                            .overlap_r2 = 90196, .m2_min = 131, .m2_max = 4490, .pt2_min = 50029,
+                                            .pt2_max = 92160253};
+    update_configs[2] = (struct ttf_config){.seed_pt_min = 355, .cone_r2 = 14400, .annulus_r2 = 62280, .dz_max = 45,
+                                            .overlap_r2 = 3865, .m2_min = 58, .m2_max = 3070, .pt2_min = 102391,
+                                            .pt2_max = 125439668};
+}
+
+/* WINDOW EDGES */
+
+enum {
+    EDGE_M2_MIN,
+    EDGE_M2_BELOW,
+    EDGE_M2_MAX,
+    EDGE_M2_ABOVE,
+    EDGE_PT2_MIN,
+    EDGE_PT2_BELOW,
+    EDGE_PT2_MAX,
+    EDGE_PT2_ABOVE,
+    EDGE_KINDS
+};
+
+enum { EDGE_EVENTS = 10, EDGE_SEARCH = 400000 };
+
+static unsigned transverse_pairs(uint32_t value, int pairs[][2], unsigned capacity);
+
+/*
+ * Nearest value past the limit that pT^2 can take with soft neighbours. Any value below the lowest set bit of a
+ * limit still shows every flipped bit that lowers it.
+ */
+static uint32_t reachable(uint32_t value, int step)
+{
+    int pairs[64][2];
+
+    while (transverse_pairs(value, pairs, 64) == 0)
+        value = (uint32_t)((int64_t)value + step);
+    return value;
+}
+
+static uint32_t edge_target(const struct ttf_config *config, int kind)
+{
+    switch (kind) {
+    case EDGE_M2_MIN:
+        return config->m2_min;
+    case EDGE_M2_BELOW:
+        return config->m2_min - 1;
+    case EDGE_M2_MAX:
+        return config->m2_max;
+    case EDGE_M2_ABOVE:
+        return config->m2_max + 1;
+    case EDGE_PT2_MIN:
+        return config->pt2_min;
+    case EDGE_PT2_BELOW:
+        return reachable(config->pt2_min - 1, -1);
+    case EDGE_PT2_MAX:
+        return reachable(config->pt2_max, -1);
+    default:
+        return reachable(config->pt2_max + 1, 1);
+    }
+}
+
+static int triplet_values(const uint64_t word[3], uint32_t *m2, uint32_t *pt2)
+{
+    struct ttf_vector sum = {0, 0, 0, 0};
+
+    for (unsigned k = 0; k < 3; k++) {
+        struct ttf_vector vector;
+        ttf_fourvec(word[k], &vector);
+        sum.e += vector.e;
+        sum.px += vector.px;
+        sum.py += vector.py;
+        sum.pz += vector.pz;
+    }
+    return !ttf_mass(&sum, m2, pt2);
+}
+
+static int inside_window(uint32_t value, uint32_t low, uint32_t high)
+{
+    return value >= low && value <= high;
+}
+
+static int phi_distance(int a, int b)
+{
+    int d = (a - b) & 0xfff;
+    return d >= 2048 ? 4096 - d : d;
+}
+
+/* A track in phi bin (16 phi LSBs) with an eta that keeps it inside the cone */
+static int track_in_bin(uint64_t seed, unsigned bin, int pt, unsigned charge, uint32_t cone_r2, uint64_t *word)
+{
+    int seed_phi = (int)ttf_track_phi(seed);
+    int best_phi = -1;
+
+    for (int offset = 0; offset < 16; offset++) {
+        int phi = (int)(bin * 16) + offset;
+        if (best_phi < 0 || phi_distance(phi, seed_phi) < phi_distance(best_phi, seed_phi))
+            best_phi = phi;
+    }
+    if ((uint32_t)(phi_distance(best_phi, seed_phi) * phi_distance(best_phi, seed_phi)) > cone_r2 - 400)
+        return 0;
+    {
+        int dphi = phi_distance(best_phi, seed_phi);
+        int eta_room = random_range(0, square_root(cone_r2 - 400 - (uint32_t)(dphi * dphi)));
+        int deta = random_range(-eta_room, eta_room);
+
+        *word = offset_track(seed, pt, 0, deta, random_dz(5), charge);
+        *word = (*word & ~(UINT64_C(0xfff) << 15)) | ((uint64_t)best_phi << 15);
+    }
+    return 1;
+}
+
+/* Seed and two neighbours whose only triplet sits exactly on a value of m^2 */
+static int mass_edge(uint64_t seed, uint32_t target, const struct ttf_config *config, uint64_t word[3])
+{
+    unsigned charge = ttf_track_charge(seed);
+    int radius = square_root(config->cone_r2) - 5;
+
+    word[0] = seed;
+    for (int tries = 0; tries < EDGE_SEARCH; tries++) {
+        int reach = random_chance(50) ? random_range(4, 24) : random_range(25, radius);
+        uint32_t m2;
+        uint32_t pt2;
+        int dphi;
+        int deta;
+
+        for (unsigned k = 1; k < 3; k++) {
+            disk_offset((uint32_t)(reach * reach), &dphi, &deta);
+            word[k] = offset_track(seed, random_range(GEV, (int)config->seed_pt_min - 1), dphi, deta,
+                                   random_dz((int)config->dz_max - 1),
+                                   k == 1 ? !charge : (unsigned)random_range(0, 1));
+        }
+        if (triplet_values(word, &m2, &pt2) && m2 == target
+            && inside_window(pt2, config->pt2_min, config->pt2_max))
+            return 1;
+    }
+    return 0;
+}
+
+/* Seed and two neighbours whose summed px and py are exactly the given pair */
+static int transverse_edge(uint64_t seed, int px, int py, const struct ttf_config *config, uint64_t word[3])
+{
+    enum { BINS = 15, PTS = 512 };
+    static struct ttf_vector table[BINS][PTS];
+    unsigned charge = ttf_track_charge(seed);
+    unsigned seed_bin = ttf_track_phi(seed) >> 4;
+    int pt_max = (int)config->seed_pt_min - 1;
+    int spread = ttf_track_pt(seed) > 4000 ? 2 : 6;
+    struct ttf_vector seed_vector;
+
+    if (pt_max >= PTS)
+        fatal("neighbour pT above the table");
+    for (int step = 0; step < BINS; step++) {
+        for (int pt = GEV; pt <= pt_max; pt++)
+            ttf_fourvec(ttf_track_word((unsigned)pt, ((seed_bin + (unsigned)step - 7) & 0xff) * 16 + 8, 0, 0, 0, 0),
+                        &table[step][pt]);
+    }
+
+    ttf_fourvec(seed, &seed_vector);
+    word[0] = seed;
+    for (int tries = 0; tries < EDGE_SEARCH / 10; tries++) {
+        struct ttf_vector first;
+        int residual_x;
+        int residual_y;
+
+        if (!track_in_bin(seed, (seed_bin + (unsigned)random_range(-spread, spread)) & 0xff, random_range(GEV, pt_max),
+                          !charge, config->cone_r2, &word[1]))
+            continue;
+        ttf_fourvec(word[1], &first);
+        residual_x = px - seed_vector.px - first.px;
+        residual_y = py - seed_vector.py - first.py;
+
+        for (int step = 0; step < BINS; step++) {
+            unsigned bin = (seed_bin + (unsigned)step - 7) & 0xff;
+
+            for (int pt = GEV; pt <= pt_max; pt++) {
+                uint32_t m2;
+                uint32_t pt2;
+
+                if (table[step][pt].px != residual_x || table[step][pt].py != residual_y)
+                    continue;
+
+                /* Eta moves m^2 and leaves pT^2 alone */
+                for (int eta_tries = 0; eta_tries < 200; eta_tries++) {
+                    unsigned first_bin = ttf_track_phi(word[1]) >> 4;
+
+                    if (!track_in_bin(seed, first_bin, (int)ttf_track_pt(word[1]), !charge, config->cone_r2, &word[1])
+                        || !track_in_bin(seed, bin, pt, (unsigned)random_range(0, 1), config->cone_r2, &word[2]))
+                        break;
+                    if (triplet_values(word, &m2, &pt2) && inside_window(m2, config->m2_min, config->m2_max))
+                        return 1;
+                }
+            }
+        }
+    }
+    return 0;
+}
+
+/* Phi bin that points closest to (px, py) */
+static unsigned direction_bin(int px, int py)
+{
+    unsigned best = 0;
+    int64_t best_dot = INT64_MIN;
+
+    for (unsigned bin = 0; bin < 256; bin++) {
+        struct ttf_vector unit;
+        int64_t dot;
+
+        ttf_fourvec(ttf_track_word(32767, bin * 16 + 8, 0, 0, 0, 0), &unit);
+        dot = (int64_t)unit.px * px + (int64_t)unit.py * py;
+        if (dot > best_dot) {
+            best_dot = dot;
+            best = bin;
+        }
+    }
+    return best;
+}
+
+/*
+ * Pairs (px, py) with px^2 + py^2 exactly the value. Near a pT of 400 GeV the soft neighbours can only make up a
+ * small sideways offset, so a pair is kept only if a phi bin centre points within that offset of it.
+ */
+static unsigned transverse_pairs(uint32_t value, int pairs[][2], unsigned capacity)
+{
+    unsigned count = 0;
+    int64_t sideways_max = 3;
+
+    for (int a = -square_root(value); a <= square_root(value); a++) {
+        uint32_t rest = value - (uint32_t)(a * a);
+        int b = square_root(rest);
+
+        if ((uint32_t)(b * b) != rest)
+            continue;
+        for (int sign = -1; sign <= 1; sign += 2) {
+            struct ttf_vector unit;
+            int64_t sideways;
+
+            if (count >= capacity || (b == 0 && sign < 0))
+                continue;
+            ttf_fourvec(ttf_track_word(32767, direction_bin(a, sign * b) * 16 + 8, 0, 0, 0, 0), &unit);
+            sideways = ((int64_t)a * unit.py - (int64_t)sign * b * unit.px) / 32767;
+            if (value > 1000000 && (sideways > sideways_max || sideways < -sideways_max))
+                continue;
+            pairs[count][0] = a;
+            pairs[count][1] = sign * b;
+            count++;
+        }
+    }
+    return count;
+}
+
+static int seeds_apart(const uint64_t *placed, const int *lone, int count, int phi, int eta, int is_lone)
+{
+    for (int other = 0; other < count; other++) {
+        int dphi = phi_distance(phi, (int)ttf_track_phi(placed[other]));
+        int deta = eta - ttf_track_eta(placed[other]);
+        int apart = lone[other] || is_lone ? 300 : 420;
+
+        if (dphi * dphi + deta * deta < apart * apart)
+            return 0;
+    }
+    return 1;
+}
+
+/*
+ * Twelve seeds, each with two neighbours, whose one triplet lies exactly on a window limit or one step outside it.
+ * A flipped bit of any window register in any tile moves one of them across.
+ */
+static void edge_event(struct track_set *set, const struct ttf_config *config, unsigned event)
+{
+    static const int eta_slots[] = {-1470, -1050, -630, -210, 210, 630, 1050, 1470};
+    uint32_t target[EDGE_KINDS];
+    int large_top;
+    int large_step;
+    int small_top;
+    int small_step;
+
+    for (int kind = 0; kind < EDGE_KINDS; kind++)
+        target[kind] = edge_target(config, kind);
+    if (config->pt2_max - target[EDGE_PT2_MAX] >= (config->pt2_max & (~config->pt2_max + 1)))
+        fatal("pT^2 %u is too far below pt2_max", target[EDGE_PT2_MAX]);
+
+    /* Seed pT bands keep the ranks in order. A threshold above the pT^2 limit leaves the m^2 edges alone. */
+    large_step = ((int)config->seed_pt_min * 9 / 5 - 70) / TTF_SEEDS;
+    large_top = square_root(target[EDGE_PT2_MAX]) - 70;
+    small_top = square_root(config->pt2_min) - 68;
+    small_step = (small_top - (int)config->seed_pt_min) / TTF_SEEDS;
+    if (small_step > 8)
+        small_step = 8;
+    if (event >= 4 && event < 6 && small_step < 1)
+        event += 4;
+
+    for (int attempt = 0; attempt < 20; attempt++) {
+        uint64_t placed[TTF_SEEDS];
+        int lone[TTF_SEEDS];
+        int kinds[TTF_SEEDS];
+        int z_vertex = random_range(-150, 150);
+        struct ttf_event built;
+        struct ttf_event_result result;
+        int complete = 1;
+
+        set->count = 0;
+        for (int k = 0; k < TTF_SEEDS && complete; k++) {
+            int kind;
+            int seed_pt;
+            int jitter;
+            int found = 0;
+
+            if (event < 4) {
+                kind = (k + (int)event) % 4 == 0 ? EDGE_PT2_MAX : ((k + (int)event) % 4 == 2 ? EDGE_PT2_ABOVE : -1);
+                seed_pt = large_top - large_step * k;
+                jitter = large_step - 1;
+            } else if (event < 6) {
+                kind = (k + (int)event) % 2 ? EDGE_PT2_BELOW : EDGE_PT2_MIN;
+                seed_pt = small_top - small_step * k;
+                jitter = small_step - 1;
+            } else {
+                kind = EDGE_M2_MIN + (k + (int)event) % 4;
+                seed_pt = 4000 - 250 * k;
+                jitter = 200;
+            }
+            kinds[k] = kind;
+            lone[k] = kind < 0;
+
+            /* The bins that suit a large pT^2 are few, so half the ranks there hold lone seeds beyond the clusters */
+            if (kind < 0) {
+                for (int tries = 0; tries < 100 && !found; tries++) {
+                    int phi = random_range(0, 4095);
+                    int eta = random_chance(50) ? 1800 : -1800;
+
+                    if (!seeds_apart(placed, lone, k, phi, eta, 1))
+                        continue;
+                    placed[k] = make_track(seed_pt - random_range(0, jitter), phi, eta, z_vertex,
+                                           (unsigned)random_range(0, 1));
+                    set_add(set, placed[k]);
+                    found = 1;
+                }
+                complete = found;
+                continue;
+            }
+
+            for (int tries = 0; tries < 100 && !found; tries++) {
+                int pairs[64][2];
+                int px = 0;
+                int py = 0;
+                int phi;
+                int eta = eta_slots[random_range(0, 7)];
+                uint64_t seed;
+                uint64_t word[3];
+
+                if (kind >= EDGE_PT2_MIN) {
+                    unsigned count = transverse_pairs(target[kind], pairs, 64);
+                    unsigned pick;
+
+                    if (count == 0)
+                        fatal("no usable pT^2 of %u", target[kind]);
+                    pick = (unsigned)random_range(0, (int)count - 1);
+                    px = pairs[pick][0];
+                    py = pairs[pick][1];
+                    phi = (int)direction_bin(px, py) * 16 + 8 + random_range(-4, 4);
+                } else {
+                    phi = random_range(0, 4095);
+                }
+                if (!seeds_apart(placed, lone, k, phi, eta, 0))
+                    continue;
+
+                seed = make_track(seed_pt - random_range(0, jitter), phi, eta, z_vertex + random_range(-2, 2),
+                                  (unsigned)random_range(0, 1));
+                found = kind >= EDGE_PT2_MIN ? transverse_edge(seed, px, py, config, word)
+                                              : mass_edge(seed, target[kind], config, word);
+                if (found) {
+                    placed[k] = seed;
+                    for (unsigned t = 0; t < 3; t++)
+                        set_add(set, word[t]);
+                }
+            }
+            complete = found;
+        }
+        if (!complete)
+            continue;
+
+        /* Each limit passes its own triplet and stops the one beside it */
+        set_to_event(set, &built);
+        ttf_event_list(&built, config, TTF_CONE_DEPTH_MAX, &result);
+        for (int k = 0; k < TTF_SEEDS && complete; k++) {
+            int outside = kinds[k] == EDGE_M2_BELOW || kinds[k] == EDGE_M2_ABOVE || kinds[k] == EDGE_PT2_BELOW
+                          || kinds[k] == EDGE_PT2_ABOVE;
+
+            if (kinds[k] >= 0)
+                complete = result.seed[k].valid && result.seed[k].track == placed[k]
+                           && (outside ? result.candidate[k] == TTF_NULL_WORD : result.list[k] != TTF_NULL_WORD);
+        }
+        if (complete) {
+            set_shuffle(set);
+            return;
+        }
+    }
+    fatal("no window edge event %u", event);
+}
+
+/* Cluster and window-edge events for one configuration. They need not tell the configurations apart. */
+static void add_edge_frame(struct stimulus *stimulus, const struct ttf_config *config, unsigned event,
+                           unsigned *distinct)
+{
+    struct frame_plan plan;
+    struct track_set set;
+
+    if (event < 12)
+        cluster_event(&set, config, 5);
+    else
+        edge_event(&set, config, event - 12);
+    plan_start(&plan, TTF_EVENT_PERIOD);
+    plan_add_set(&plan, &set);
+    add_frame(stimulus, &plan);
+    expect_flags(stimulus, TTF_FRAME_GOOD);
+    *distinct += lists_differ(&stimulus->frame[stimulus->frames - 1].event, stimulus->config, stimulus->configs);
 }
 
 /* WORKLOAD */
@@ -759,7 +1635,27 @@ static void workload_case(const char *root, int depth)
     add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
     expect_flags(&stimulus, TTF_FRAME_RESYNC);
     for (int e = 0; e < 210; e++) {
-        add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
+        struct track_set set;
+        struct frame_plan plan;
+
+        if (e % 3 == 2)
+            physics_event(&set, &workload_shape);
+        else
+            cluster_event(&set, &config, 0);
+        plan_start(&plan, TTF_EVENT_PERIOD);
+        plan_add_set(&plan, &set);
+        add_frame(&stimulus, &plan);
+        expect_flags(&stimulus, TTF_FRAME_GOOD);
+    }
+
+    for (unsigned e = 0; e < EDGE_EVENTS; e++) {
+        struct track_set set;
+        struct frame_plan plan;
+
+        edge_event(&set, &config, e);
+        plan_start(&plan, TTF_EVENT_PERIOD);
+        plan_add_set(&plan, &set);
+        add_frame(&stimulus, &plan);
         expect_flags(&stimulus, TTF_FRAME_GOOD);
     }
 
@@ -775,6 +1671,7 @@ static void config_case(const char *root, int depth)
     struct ttf_config config = workload_config();
     unsigned tries = 0;
     unsigned good = 0;
+    unsigned distinct = 0;
 
     random_seed(2);
     stimulus_start(&stimulus, "config", 0);
@@ -784,12 +1681,27 @@ static void config_case(const char *root, int depth)
 
     add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
     expect_flags(&stimulus, TTF_FRAME_RESYNC);
-    while (stimulus.cycles < stimulus.apply_cycle[3] + CONFIG_SPACING) {
+    for (unsigned c = 1; c <= 3; c++) {
+        uint32_t block = stimulus.apply_cycle[c] + CONFIG_SPACING;
+
+        while (stimulus.cycles < block) {
+            add_distinguishing_frame(&stimulus, 1, &tries);
+            good++;
+        }
+
+        /* Window edges of the configuration in force, well clear of both updates */
+        for (unsigned e = 0; e < 22; e++) {
+            add_edge_frame(&stimulus, &stimulus.config[c], e, &distinct);
+            good++;
+        }
+    }
+    while (stimulus.cycles < stimulus.apply_cycle[3] + 2 * CONFIG_SPACING) {
         add_distinguishing_frame(&stimulus, 1, &tries);
         good++;
     }
     write_case(&stimulus, root, depth);
-    printf("%-9s   %u events drawn from %u tries\n", "", good, tries);
+    printf("%-9s   %u events, %u drawn from %u tries, %u of the 66 edge events tell all configurations apart\n", "",
+           good, good - 66, tries, distinct);
     stimulus_free(&stimulus);
 }
 
@@ -1234,9 +2146,697 @@ static void add_empty_frame(struct stimulus *stimulus)
     expect_flags(stimulus, TTF_FRAME_GOOD);
 }
 
+/* ROUNDING TIES */
+
+/* The product lies exactly halfway between two results, and the lower one is odd or even as asked */
+static int exact_tie(int64_t product, unsigned shift, int odd)
+{
+    int64_t scale = INT64_C(1) << shift;
+    int64_t quotient = product >= 0 ? product / scale : -((-product + scale - 1) / scale);
+
+    return product - quotient * scale == scale / 2 && (quotient % 2 != 0) == odd;
+}
+
+/*
+ * A pT within the range and an eta within the range whose E or pz product rounds from an exact tie, with the
+ * quotient odd or even as asked. Returns 0 if none is found.
+ */
+static int tie_track(int pt_low, int pt_high, int eta_low, int eta_high, int odd, int *pt, int *eta)
+{
+    int sinh_first = random_chance(50);
+
+    for (int attempt = 0; attempt < 2; attempt++) {
+        int use_sinh = attempt == 0 ? sinh_first : !sinh_first;
+
+        for (int tries = 0; tries < 20000; tries++) {
+            int candidate_pt = random_range(pt_low, pt_high);
+            int candidate_eta = random_range(eta_low, eta_high);
+            unsigned index = ((unsigned)candidate_eta >> 4) & 0xff;
+            int entry = use_sinh ? ttf_sinh_table[index] : ttf_cosh_table[index];
+
+            if (exact_tie((int64_t)candidate_pt * entry, 13, odd)) {
+                *pt = candidate_pt;
+                *eta = candidate_eta;
+                return 1;
+            }
+        }
+    }
+    return 0;
+}
+
+/* SLOT ORDER */
+
+enum { SLOT_CLUSTERS = 8, SLOT_CONE = TTF_NEIGHBOURS_MAX, SLOT_PAIRS = TTF_NEIGHBOURS_MAX - 1 };
+
+struct placed_track {
+    uint64_t word;
+    int sector;
+    int slot;       /* cone slot of its seed, or -1 */
+};
+
+static unsigned good_frames(const struct stimulus *stimulus)
+{
+    unsigned good = 0;
+
+    for (size_t e = 0; e < stimulus->frames; e++)
+        good += (stimulus->frame[e].flags & TTF_FRAME_GOOD) != 0;
+    return good;
+}
+
+/* Cycles in stream order, so that each seed's cone tracks arrive in their slot order */
+static void place_in_slot_order(struct frame_plan *plan, const struct placed_track *track, unsigned count)
+{
+    for (unsigned stream = 0; stream < 2; stream++) {
+        int order[TTF_EVENT_PERIOD];
+        int cycle[TTF_EVENT_TRACKS];
+        unsigned used = 0;
+
+        for (int n = 0; n < TTF_EVENT_PERIOD; n++)
+            order[n] = n;
+        for (int n = TTF_EVENT_PERIOD - 1; n > 0; n--) {
+            int other = random_range(0, n);
+            int swap = order[n];
+            order[n] = order[other];
+            order[other] = swap;
+        }
+        for (unsigned t = 0; t < count; t++) {
+            if ((track[t].sector >= 4) != (stream == 1))
+                continue;
+            if (used >= TTF_EVENT_PERIOD)
+                fatal("corners: more than %d tracks on one stream", TTF_EVENT_PERIOD);
+            cycle[t] = order[used++];
+        }
+
+        /* Sort each sector's cone cycles into slot order */
+        for (int sector = stream * 4; sector < (int)stream * 4 + 4; sector++) {
+            int slot_cycle[SLOT_CONE];
+            int slots = 0;
+
+            for (unsigned t = 0; t < count; t++) {
+                if (track[t].sector == sector && track[t].slot >= 0)
+                    slot_cycle[slots++] = cycle[t];
+            }
+            for (int a = 1; a < slots; a++) {
+                for (int b = a; b > 0 && slot_cycle[b - 1] > slot_cycle[b]; b--) {
+                    int swap = slot_cycle[b];
+                    slot_cycle[b] = slot_cycle[b - 1];
+                    slot_cycle[b - 1] = swap;
+                }
+            }
+            for (unsigned t = 0; t < count; t++) {
+                if (track[t].sector == sector && track[t].slot >= 0)
+                    cycle[t] = slot_cycle[track[t].slot];
+            }
+        }
+
+        for (unsigned t = 0; t < count; t++) {
+            if ((track[t].sector >= 4) == (stream == 1))
+                plan_put(plan, stream, track[t].word, cycle[t]);
+        }
+    }
+}
+
+/*
+ * Eight seeds, one in the middle of each sector, with exactly nine cone tracks each: two hard ones in slots i and j,
+ * six soft ones and one on the cone radius. The other four ranks are lone seeds far from every track. Slot i + 1
+ * decides the eta sign of the cluster, so that every slot is used with both signs. The seed charge of each rank
+ * changes from frame to frame and both hard tracks carry the other charge, so the best triplet counts only with its
+ * own seed's charge, even when it is among the last triplets and the next event has already arrived.
+ */
+static void add_slot_frame(struct stimulus *stimulus, const int target_i[TTF_SEEDS], const int target_j[TTF_SEEDS])
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    int soft_max = 100;
+    int hard_min = 200;
+    int hard_max = (int)config->seed_pt_min - 1;
+
+    for (int tries = 0; tries < TRIES; tries++) {
+        struct placed_track track[TTF_EVENT_TRACKS];
+        struct ttf_cycle cycles[FRAME_CAPACITY];
+        struct frame_plan plan;
+        struct ttf_frame frame;
+        struct ttf_event_result result;
+        struct ttf_replay replay;
+        int sector_of_rank[TTF_SEEDS];
+        int sector_order[TTF_SECTORS];
+        int clusters = 0;
+        int lone = 0;
+        unsigned count = 0;
+        int accepted = 1;
+
+        for (int s = 0; s < TTF_SECTORS; s++)
+            sector_order[s] = s;
+        for (int s = TTF_SECTORS - 1; s > 0; s--) {
+            int other = random_range(0, s);
+            int swap = sector_order[s];
+            sector_order[s] = sector_order[other];
+            sector_order[other] = swap;
+        }
+        for (int k = 0; k < TTF_SEEDS; k++)
+            sector_of_rank[k] = target_i[k] >= 0 ? sector_order[clusters++] : -1;
+        if (clusters != SLOT_CLUSTERS)
+            fatal("corners: %d slot clusters", clusters);
+        for (int k = 0; k < TTF_SEEDS; k++) {
+            if (target_i[k] < 0)
+                sector_of_rank[k] = sector_order[lone++];
+        }
+
+        for (int k = 0; k < TTF_SEEDS; k++) {
+            int sector = sector_of_rank[k];
+            int pt = 2600 - 170 * k;
+            int phi = sector * 512 + 256 + random_range(-30, 30);
+            int eta = random_range(100, 1000);
+            int z0 = random_range(-100, 100);
+            unsigned charge = (good_frames(stimulus) + (unsigned)k) % 2;
+            uint64_t seed;
+            struct track_set edges;
+            int soft_slot = 0;
+
+            if (target_i[k] < 0) {
+                /* Lone seed, in eta far from its sector's cluster */
+                phi = sector * 512 + random_range(30, 480);
+                eta = random_range(-1000, -700);
+                track[count++] = (struct placed_track){make_track(pt, phi, eta, z0, charge), sector, -1};
+                continue;
+            }
+
+            if ((target_i[k] + 1) % 2 == 0)
+                eta = -eta;
+
+            /* The seed is in every triplet, so a rounding tie in its E or pz shows in m^2 */
+            {
+                int odd = random_chance(50);
+
+                if (!tie_track(pt - 80, pt + 80, eta > 0 ? 40 : -1400, eta > 0 ? 1400 : -40, odd, &pt, &eta))
+                    tie_track(pt - 80, pt + 80, eta > 0 ? 40 : -1400, eta > 0 ? 1400 : -40, !odd, &pt, &eta);
+            }
+            seed = make_track(pt, phi, eta, z0, charge);
+            track[count++] = (struct placed_track){seed, sector, -1};
+
+            edges.count = 0;
+            add_boundary_tracks(&edges, seed, config, 16, soft_max);
+            for (int slot = 0; slot < SLOT_CONE; slot++) {
+                int dphi;
+                int deta;
+                uint64_t word;
+
+                if (slot == target_i[k] || slot == target_j[k]) {
+                    disk_offset(config->cone_r2 / 4, &dphi, &deta);
+                    word = offset_track(seed, random_range(hard_min, hard_max), dphi, deta,
+                                        random_dz((int)config->dz_max - 2), !charge);
+                } else if (soft_slot++ == 3) {
+                    word = edges.word[0];
+                } else {
+                    disk_offset(config->cone_r2 - 400, &dphi, &deta);
+                    word = offset_track(seed, random_range(16, soft_max), dphi, deta,
+                                        random_dz((int)config->dz_max - 2), (unsigned)random_range(0, 1));
+                }
+                track[count++] = (struct placed_track){word, sector, slot};
+            }
+            for (unsigned e = 1; e < edges.count; e++)
+                track[count++] = (struct placed_track){edges.word[e], sector, -1};
+        }
+
+        plan_start(&plan, TTF_EVENT_PERIOD);
+        place_in_slot_order(&plan, track, count);
+        plan_cycles(&plan, cycles, stimulus->junk);
+        preview(stimulus, cycles, plan.length, &frame);
+        if (frame.flags != TTF_FRAME_GOOD)
+            fatal("corners: slot frame is not good");
+
+        /* Every cluster seed keeps the planned triplet at the largest depth */
+        ttf_event_list(&frame.event, config, TTF_CONE_DEPTH_MAX, &result);
+        ttf_replay_event(&frame.event, &replay);
+        for (int k = 0; k < TTF_SEEDS && accepted; k++) {
+            struct ttf_tile_trace trace;
+            const struct ttf_triplet *best;
+
+            if (target_i[k] < 0)
+                continue;
+            ttf_tile(&result.seed[k], &replay, config, TTF_CONE_DEPTH_MAX, &trace);
+            if (result.list[k] == TTF_NULL_WORD || trace.cone_tracks != SLOT_CONE || trace.best < 0) {
+                accepted = 0;
+                break;
+            }
+            best = &trace.triplet[trace.best];
+            accepted = (int)best->i == target_i[k] && (int)best->j == target_j[k];
+        }
+        if (accepted) {
+            append_cycles(stimulus, cycles, plan.length);
+            return;
+        }
+    }
+    fatal("corners: no slot frame found");
+}
+
+/* Pairs (s, s + 1) give every i and every j. Each event serves the eight ranks that still need most in its bank. */
+static void add_slot_frames(struct stimulus *stimulus)
+{
+    uint8_t need[TTF_SEEDS][2][SLOT_PAIRS];
+    unsigned remaining = TTF_SEEDS * 2 * SLOT_PAIRS;
+
+    memset(need, 1, sizeof need);
+    while (remaining > 0) {
+        unsigned bank = good_frames(stimulus) % 2;
+        int rank_order[TTF_SEEDS];
+        int score[TTF_SEEDS];
+        int target_i[TTF_SEEDS];
+        int target_j[TTF_SEEDS];
+
+        for (int k = 0; k < TTF_SEEDS; k++) {
+            rank_order[k] = k;
+            score[k] = 0;
+            for (int s = 0; s < SLOT_PAIRS; s++)
+                score[k] += need[k][bank][s];
+            target_i[k] = -1;
+            target_j[k] = -1;
+        }
+        for (int k = TTF_SEEDS - 1; k > 0; k--) {
+            int other = random_range(0, k);
+            int swap = rank_order[k];
+            rank_order[k] = rank_order[other];
+            rank_order[other] = swap;
+        }
+        for (int a = 1; a < TTF_SEEDS; a++) {
+            for (int b = a; b > 0 && score[rank_order[b - 1]] < score[rank_order[b]]; b--) {
+                int swap = rank_order[b];
+                rank_order[b] = rank_order[b - 1];
+                rank_order[b - 1] = swap;
+            }
+        }
+
+        for (int c = 0; c < SLOT_CLUSTERS; c++) {
+            int k = rank_order[c];
+            int s = random_range(0, SLOT_PAIRS - 1);
+
+            for (int step = 0; step < SLOT_PAIRS && !need[k][bank][s]; step++)
+                s = (s + 1) % SLOT_PAIRS;
+            if (need[k][bank][s]) {
+                need[k][bank][s] = 0;
+                remaining--;
+            }
+            target_i[k] = s;
+            target_j[k] = s + 1;
+        }
+        add_slot_frame(stimulus, target_i, target_j);
+    }
+}
+
+/* HEAVY TRIPLETS AND STALE STATE */
+
+/* A phi bin and pT within the ranges whose px or py product rounds from an exact tie of the given parity */
+static int transverse_tie(int bin_low, int bin_high, int pt_low, int pt_high, int odd, int *bin, int *pt)
+{
+    for (int candidate_bin = bin_low; candidate_bin <= bin_high; candidate_bin++) {
+        for (int candidate_pt = pt_low; candidate_pt <= pt_high; candidate_pt++) {
+            int64_t cos_product = (int64_t)candidate_pt * ttf_cos_table[candidate_bin & 0xff];
+            int64_t sin_product = (int64_t)candidate_pt * ttf_sin_table[candidate_bin & 0xff];
+
+            if (exact_tie(cos_product, 16, odd) || exact_tie(sin_product, 16, odd)) {
+                *bin = candidate_bin;
+                *pt = candidate_pt;
+                return 1;
+            }
+        }
+    }
+    return 0;
+}
+
+/* One LSB more or less in px or py of the triplet around the seed changes the candidate word */
+static int heavy_tie_shows(const struct track_set *set, const struct ttf_seed *seed, uint64_t word)
+{
+    struct ttf_vector sum = {0, 0, 0, 0};
+    unsigned tracks = 0;
+
+    for (unsigned t = 0; t < set->count; t++) {
+        struct ttf_vector vector;
+
+        if (ttf_delta_r2(set->word[t], seed->track) > 400)
+            continue;
+        ttf_fourvec(set->word[t], &vector);
+        sum.e += vector.e;
+        sum.px += vector.px;
+        sum.py += vector.py;
+        sum.pz += vector.pz;
+        tracks++;
+    }
+    if (tracks != 3)
+        return 0;
+    for (int component = 0; component < 2; component++) {
+        for (int step = -1; step <= 1; step += 2) {
+            struct ttf_vector moved = sum;
+            uint32_t m2;
+            uint32_t pt2;
+
+            if (component == 0)
+                moved.px += step;
+            else
+                moved.py += step;
+            if (ttf_mass(&moved, &m2, &pt2))
+                return 0;
+            if (ttf_candidate_word(0, 0, 0, 0, pt2, m2) << 26 == word << 26)
+                return 0;
+        }
+    }
+    return 1;
+}
+
+/*
+ * Four clusters of three collinear tracks near eta 0 with pT^2 of 2^31 or more and E below 2^16, under lone seeds
+ * that move the leading tracks to other ranks. One track of each cluster has a px or py that rounds from an exact
+ * tie, which at these pT needs a cos or sin entry with the right number of trailing zero bits.
+ */
+static void add_heavy_frame(struct stimulus *stimulus, int lone, int odd)
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    struct track_set set;
+    struct frame_plan plan;
+    struct ttf_cycle cycles[FRAME_CAPACITY];
+    struct ttf_frame frame;
+    struct ttf_event_result result;
+    int rank = lone;
+
+    set.count = 0;
+    for (int k = 0; k < lone; k++)
+        set_add(&set, make_track(32000 - 1500 * k, k * 1024 + random_range(100, 900), random_range(1300, 1600),
+                                 random_range(-100, 100), (unsigned)random_range(0, 1)));
+    for (int c = 0; c < 4; c++) {
+        int bin = c * 64 + random_range(0, 40);
+        int eta = random_range(-40, 23) / 16 * 16 + 4;
+        int z0 = random_range(-100, 100);
+        unsigned charge = (unsigned)random_range(0, 1);
+        int tied;
+        int tied_pt = 0;
+
+        for (tied = 0; tied < 3; tied++) {
+            int base = 21800 - 600 * (3 * c + tied);
+
+            if (transverse_tie(c * 64, c * 64 + 50, base - 280, base + 280, odd, &bin, &tied_pt))
+                break;
+        }
+        if (tied == 3)
+            fatal("corners: no transverse rounding tie for heavy cluster %d", c);
+        for (int t = 0; t < 3; t++) {
+            int pt = t == tied ? tied_pt : 21800 - 600 * (3 * c + t) - random_range(0, 50);
+
+            set_add(&set, make_track(pt, bin * 16 + random_range(0, 15), eta + random_range(0, 8), z0 + random_range(-3, 3),
+                                     t == 1 ? !charge : charge));
+        }
+    }
+    set_shuffle(&set);
+    plan_start(&plan, TTF_EVENT_PERIOD);
+    plan_add_set(&plan, &set);
+    plan_cycles(&plan, cycles, stimulus->junk);
+    preview(stimulus, cycles, plan.length, &frame);
+    if (frame.flags != TTF_FRAME_GOOD)
+        fatal("corners: heavy frame is not good");
+
+    ttf_event_list(&frame.event, config, TTF_CONE_DEPTH_MAX, &result);
+    for (int c = 0; c < 4 && rank < TTF_SEEDS; c++, rank += 3) {
+        if (!((result.list[rank] >> 37) & 1))
+            fatal("corners: heavy candidate of rank %d has pT^2 below 2^31", rank);
+        if (!heavy_tie_shows(&set, &result.seed[rank], result.list[rank]))
+            fatal("corners: a rounding error in heavy cluster %d would not show", c);
+    }
+    append_cycles(stimulus, cycles, plan.length);
+}
+
+/*
+ * A seed at the origin of phi, eta and z0 whose neighbours all carry its charge, so it has no candidate. Empty slots
+ * are replayed as zero words, which lie on the origin with charge 0, so one taken as a track would give a candidate.
+ * Lone seeds above it set its rank, and most slots of both lanes are empty.
+ */
+static void add_origin_frame(struct stimulus *stimulus, int rank)
+{
+    struct track_set set;
+    struct frame_plan plan;
+    struct ttf_cycle cycles[FRAME_CAPACITY];
+    struct ttf_frame frame;
+    struct ttf_event_result result;
+    struct ttf_replay replay;
+    int seed_pt = 3000 - 150 * rank;
+
+    set.count = 0;
+    for (int k = 0; k < rank; k++)
+        set_add(&set, make_track(3200 + 150 * k, 1024 + 256 * k + random_range(0, 60), random_chance(50) ? 1500 : -1500,
+                                 random_range(-100, 100), (unsigned)random_range(0, 1)));
+    set_add(&set, make_track(seed_pt, random_range(30, 50), random_range(0, 8), random_range(-2, 2), 1));
+    for (int k = 0; k < 3; k++)
+        set_add(&set, make_track(random_range(100, 390), random_range(10, 120), random_range(-60, 60), random_range(-5, 5),
+                                 1));
+    plan_start(&plan, TTF_EVENT_PERIOD);
+    plan_add_set(&plan, &set);
+    plan_cycles(&plan, cycles, stimulus->junk);
+    preview(stimulus, cycles, plan.length, &frame);
+    if (frame.flags != TTF_FRAME_GOOD)
+        fatal("corners: origin frame is not good");
+
+    /* The seed with every empty slot taken as a zero word must give a candidate */
+    ttf_event_list(&frame.event, &stimulus->config[0], TTF_CONE_DEPTH_MAX, &result);
+    ttf_replay_event(&frame.event, &replay);
+    for (unsigned pair = 0; pair < TTF_PAIRS; pair++) {
+        for (unsigned lane = 0; lane < 2; lane++)
+            replay.valid[pair][lane] = 1;
+    }
+    if (result.list[rank] != TTF_NULL_WORD || ttf_track_pt(result.seed[rank].track) != (unsigned)seed_pt
+        || ttf_tile(&result.seed[rank], &replay, &stimulus->config[0], TTF_CONE_DEPTH_MAX, 0) == TTF_NULL_WORD)
+        fatal("corners: origin frame for rank %d does not work", rank);
+    append_cycles(stimulus, cycles, plan.length);
+}
+
+/*
+ * Twelve seeds near the ends of the eta range, each with two soft neighbours, so that E^2 and pz^2 of their only
+ * triplet saturate while px^2 and py^2 do not. m^2 then reads 0 and passes a window that starts at 0, and only the
+ * saturation flag stops the triplet.
+ */
+static void add_saturated_frame(struct stimulus *stimulus)
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    struct track_set set;
+    struct frame_plan plan;
+    struct ttf_cycle cycles[FRAME_CAPACITY];
+    struct ttf_frame frame;
+    struct ttf_event_result result;
+    struct ttf_replay replay;
+
+    set.count = 0;
+    for (int k = 0; k < TTF_SEEDS; k++) {
+        int phi = k * 341 + random_range(20, 60);
+        int eta = k % 2 ? random_range(2033, 2040) : random_range(-2047, -2041);
+        int z0 = random_range(-100, 100);
+        unsigned charge = (unsigned)random_range(0, 1);
+
+        set_add(&set, make_track(7200 - 100 * k, phi, eta, z0, charge));
+        set_add(&set, make_track(random_range(300, 399), phi + random_range(-10, 10), eta + random_range(0, 6), z0 + 1,
+                                 !charge));
+        set_add(&set, make_track(random_range(300, 399), phi + random_range(-10, 10), eta + random_range(0, 6), z0 - 1,
+                                 (unsigned)random_range(0, 1)));
+    }
+    set_shuffle(&set);
+    plan_start(&plan, TTF_EVENT_PERIOD);
+    plan_add_set(&plan, &set);
+    plan_cycles(&plan, cycles, stimulus->junk);
+    preview(stimulus, cycles, plan.length, &frame);
+    if (frame.flags != TTF_FRAME_GOOD)
+        fatal("corners: saturated frame is not good");
+
+    ttf_event_list(&frame.event, config, TTF_CONE_DEPTH_MAX, &result);
+    ttf_replay_event(&frame.event, &replay);
+    for (unsigned k = 0; k < TTF_SEEDS; k++) {
+        struct ttf_tile_trace trace;
+        const struct ttf_triplet *triplet;
+
+        ttf_tile(&result.seed[k], &replay, config, TTF_CONE_DEPTH_MAX, &trace);
+        triplet = &trace.triplet[0];
+        if (result.candidate[k] != TTF_NULL_WORD || trace.neighbours != 2 || !triplet->counts || !triplet->saturated
+            || triplet->m2 > config->m2_max || triplet->pt2 < config->pt2_min)
+            fatal("corners: saturated cluster of rank %u does not work", k);
+    }
+    append_cycles(stimulus, cycles, plan.length);
+}
+
+static void copy_last_frame(const struct stimulus *stimulus, struct ttf_cycle cycles[TTF_EVENT_PERIOD])
+{
+    memcpy(cycles, &stimulus->cycle[stimulus->cycles - TTF_EVENT_PERIOD], TTF_EVENT_PERIOD * sizeof cycles[0]);
+}
+
+static void add_copied_frame(struct stimulus *stimulus, const struct ttf_cycle cycles[TTF_EVENT_PERIOD],
+                             struct ttf_frame *frame)
+{
+    preview(stimulus, cycles, TTF_EVENT_PERIOD, frame);
+    if (frame->flags != TTF_FRAME_GOOD)
+        fatal("corners: copied frame is not good");
+    append_cycles(stimulus, cycles, TTF_EVENT_PERIOD);
+}
+
+/*
+ * An earlier frame again with each seed and its first cone track only. It comes two frames after the earlier one,
+ * so the same neighbour-list bank still holds the other cone tracks of each seed in its empty slots. Each of those
+ * would make a triplet with the first neighbour if its slot were taken as filled.
+ */
+static void add_thinned_frame(struct stimulus *stimulus, const struct ttf_cycle earlier[TTF_EVENT_PERIOD],
+                              const struct ttf_event *earlier_event, unsigned *shown)
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    struct ttf_cycle cycles[TTF_EVENT_PERIOD];
+    struct ttf_seed seeds[TTF_SEEDS];
+    struct ttf_seed thinned_seeds[TTF_SEEDS];
+    struct ttf_replay earlier_replay;
+    struct ttf_replay replay;
+    struct ttf_frame frame;
+    unsigned taken[TTF_SEEDS] = {0};
+
+    ttf_sort_seeds(earlier_event, config->seed_pt_min, seeds);
+    memcpy(cycles, earlier, sizeof cycles);
+    for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
+        int *valid[2] = {&cycles[n].a_valid, &cycles[n].b_valid};
+        uint64_t word[2] = {cycles[n].a_data, cycles[n].b_data};
+
+        for (unsigned lane = 0; lane < 2; lane++) {
+            int keep = 1;
+
+            if (!*valid[lane] || ttf_track_pt(word[lane]) >= config->seed_pt_min)
+                continue;
+            for (unsigned k = 0; k < TTF_SEEDS && seeds[k].valid; k++) {
+                if (ttf_delta_r2(word[lane], seeds[k].track) <= config->annulus_r2)
+                    keep &= ttf_delta_r2(word[lane], seeds[k].track) <= config->cone_r2 && taken[k]++ == 0;
+            }
+            *valid[lane] = keep;
+        }
+    }
+    add_copied_frame(stimulus, cycles, &frame);
+
+    /* Every cluster seed with its old slot s taken as filled gives a candidate of its own */
+    ttf_sort_seeds(&frame.event, config->seed_pt_min, thinned_seeds);
+    ttf_replay_event(earlier_event, &earlier_replay);
+    ttf_replay_event(&frame.event, &replay);
+    for (unsigned k = 0; k < TTF_SEEDS && seeds[k].valid; k++) {
+        struct ttf_tile_trace old_trace;
+        struct ttf_tile_trace trace;
+
+        if (thinned_seeds[k].track != seeds[k].track)
+            fatal("corners: thinned frame changed the seed of rank %u", k);
+        ttf_tile(&seeds[k], &earlier_replay, config, TTF_CONE_DEPTH_MAX, &old_trace);
+        ttf_tile(&thinned_seeds[k], &replay, config, TTF_CONE_DEPTH_MAX, &trace);
+        if (old_trace.neighbours < 2 || trace.neighbours != 1)
+            continue;
+        for (unsigned s = 1; s < old_trace.neighbours; s++) {
+            uint64_t triplet[3] = {seeds[k].track, trace.neighbour[0], old_trace.neighbour[s]};
+            unsigned charges = ttf_track_charge(triplet[0]) + ttf_track_charge(triplet[1]) + ttf_track_charge(triplet[2]);
+            uint32_t m2;
+            uint32_t pt2;
+
+            if (charges != 0 && charges != 3 && triplet_values(triplet, &m2, &pt2)
+                && inside_window(m2, config->m2_min, config->m2_max)
+                && inside_window(pt2, config->pt2_min, config->pt2_max))
+                shown[k] |= 1u << s;
+        }
+    }
+}
+
+/*
+ * The previous event again with every seed but the first below the threshold. The sorter still holds the old
+ * seeds in its empty ranks, and each of them sits on a cluster, so a tile that took one would find a candidate.
+ */
+static void add_demoted_frame(struct stimulus *stimulus, const struct ttf_event *previous)
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    struct ttf_cycle cycles[TTF_EVENT_PERIOD];
+    struct ttf_seed old_seeds[TTF_SEEDS];
+    struct ttf_replay replay;
+    struct ttf_frame frame;
+    unsigned top_pt = 0;
+    unsigned shown = 0;
+
+    copy_last_frame(stimulus, cycles);
+    for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
+        if (cycles[n].a_valid && ttf_track_pt(cycles[n].a_data) > top_pt)
+            top_pt = ttf_track_pt(cycles[n].a_data);
+        if (cycles[n].b_valid && ttf_track_pt(cycles[n].b_data) > top_pt)
+            top_pt = ttf_track_pt(cycles[n].b_data);
+    }
+    for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
+        uint64_t *word[2] = {cycles[n].a_valid ? &cycles[n].a_data : 0, cycles[n].b_valid ? &cycles[n].b_data : 0};
+
+        for (unsigned lane = 0; lane < 2; lane++) {
+            unsigned pt = word[lane] ? ttf_track_pt(*word[lane]) : 0;
+
+            if (pt >= config->seed_pt_min && pt != top_pt)
+                *word[lane] = (*word[lane] & ~UINT64_C(0x7fff)) | (config->seed_pt_min - 1 - (unsigned)random_range(0, 40));
+        }
+    }
+    add_copied_frame(stimulus, cycles, &frame);
+
+    /* Each empty rank would take the previous seed one rank above it */
+    ttf_sort_seeds(previous, config->seed_pt_min, old_seeds);
+    ttf_replay_event(&frame.event, &replay);
+    for (unsigned k = 1; k < TTF_SEEDS; k++)
+        shown += ttf_tile(&old_seeds[k - 1], &replay, config, TTF_CONE_DEPTH_MAX, 0) != TTF_NULL_WORD;
+    if (shown < 4)
+        fatal("corners: only %u old seeds would give a candidate", shown);
+}
+
+/*
+ * An event eight frames on, so in the same memory slot, with the first few tracks of each sector only. The slots
+ * beyond each count still hold the tracks of that earlier event, on the same clusters.
+ */
+static void add_sparse_frame(struct stimulus *stimulus, const struct ttf_cycle earlier[TTF_EVENT_PERIOD],
+                             const struct ttf_event *earlier_event)
+{
+    struct ttf_cycle cycles[TTF_EVENT_PERIOD];
+    unsigned kept[TTF_SECTORS];
+    unsigned limit[TTF_SECTORS];
+    struct ttf_frame frame;
+    struct ttf_replay replay;
+    struct ttf_replay stale;
+    struct ttf_event_result result;
+    unsigned shown = 0;
+
+    memcpy(cycles, earlier, sizeof cycles);
+    for (unsigned s = 0; s < TTF_SECTORS; s++) {
+        kept[s] = 0;
+        limit[s] = (unsigned)random_range(1, 4);
+    }
+    for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
+        int *valid[2] = {&cycles[n].a_valid, &cycles[n].b_valid};
+        uint64_t word[2] = {cycles[n].a_data, cycles[n].b_data};
+
+        /* Seeds stay, so that the list has candidates to change */
+        for (unsigned lane = 0; lane < 2; lane++) {
+            unsigned sector = ttf_track_sector(word[lane]);
+
+            if (*valid[lane] && ttf_track_pt(word[lane]) < stimulus->config[0].seed_pt_min
+                && kept[sector]++ >= limit[sector])
+                *valid[lane] = 0;
+        }
+    }
+    add_copied_frame(stimulus, cycles, &frame);
+
+    /* The same seeds with the stale words taken as tracks must give another list */
+    ttf_event_list(&frame.event, &stimulus->config[0], TTF_CONE_DEPTH_MAX, &result);
+    ttf_replay_event(&frame.event, &replay);
+    ttf_replay_event(earlier_event, &stale);
+    for (unsigned pair = 0; pair < TTF_PAIRS; pair++) {
+        for (unsigned lane = 0; lane < 2; lane++) {
+            if (!replay.valid[pair][lane]) {
+                replay.valid[pair][lane] = stale.valid[pair][lane];
+                replay.word[pair][lane] = stale.word[pair][lane];
+            }
+        }
+    }
+    for (unsigned k = 0; k < TTF_SEEDS; k++) {
+        if (result.seed[k].valid)
+            shown += ttf_tile(&result.seed[k], &replay, &stimulus->config[0], TTF_CONE_DEPTH_MAX, 0)
+                     != result.candidate[k];
+    }
+    if (shown < 4)
+        fatal("corners: stale words would change only %u candidates", shown);
+}
+
 static void corners_case(const char *root, int depth)
 {
     struct stimulus stimulus;
+    unsigned stale_shown;
     struct ttf_config config = corners_config();
 
     random_seed(5);
@@ -1262,8 +2862,64 @@ static void corners_case(const char *root, int depth)
     add_empty_frame(&stimulus);
     add_corner_frame(&stimulus, full_layout, 0x001, "full event");
     add_corner_frame(&stimulus, physics_layout, 0x001, "physics event");
+    add_slot_frames(&stimulus);
+
+    /* Old seeds and old words must never come back */
+    {
+        struct ttf_cycle earlier[TTF_EVENT_PERIOD];
+        struct ttf_event earlier_event = stimulus.frame[stimulus.frames - 1].event;
+
+        copy_last_frame(&stimulus, earlier);
+        add_demoted_frame(&stimulus, &earlier_event);
+        for (int heavy = 0; heavy < 6; heavy++)
+            add_heavy_frame(&stimulus, heavy % 3, heavy / 3);
+        add_sparse_frame(&stimulus, earlier, &earlier_event);
+    }
+    for (int rank = 0; rank < TTF_SEEDS; rank++)
+        add_origin_frame(&stimulus, rank);
+    add_saturated_frame(&stimulus);
+
+    /* Empty neighbour slots must stay empty, in both banks */
+    {
+        static const int lone_from[6] = {8, 0, 0, 8, 4, 4};
+        unsigned shown[2][TTF_SEEDS] = {{0}};
+        unsigned covered = 0;
+
+        for (int pass = 0; pass < 3; pass++) {
+            struct ttf_cycle dense[2][TTF_EVENT_PERIOD];
+            struct ttf_event dense_event[2];
+            unsigned bank[2];
+
+            for (int f = 0; f < 2; f++) {
+                int target_i[TTF_SEEDS];
+                int target_j[TTF_SEEDS];
+
+                for (int k = 0; k < TTF_SEEDS; k++) {
+                    int lone = k >= lone_from[2 * pass + f] && k < lone_from[2 * pass + f] + 4;
+
+                    target_i[k] = lone ? -1 : random_range(0, SLOT_PAIRS - 1);
+                    target_j[k] = lone ? -1 : random_range(target_i[k] + 1, SLOT_PAIRS);
+                }
+                bank[f] = good_frames(&stimulus) % 2;
+                add_slot_frame(&stimulus, target_i, target_j);
+                copy_last_frame(&stimulus, dense[f]);
+                dense_event[f] = stimulus.frame[stimulus.frames - 1].event;
+            }
+            for (int f = 0; f < 2; f++)
+                add_thinned_frame(&stimulus, dense[f], &dense_event[f], shown[bank[f]]);
+        }
+        for (unsigned b = 0; b < 2; b++) {
+            for (unsigned k = 0; k < TTF_SEEDS; k++) {
+                for (unsigned s = 1; s < TTF_NEIGHBOURS_MAX; s++)
+                    covered += (shown[b][k] >> s) & 1;
+            }
+        }
+        stale_shown = covered;
+    }
 
     write_case(&stimulus, root, depth);
+    printf("%-9s   %u of %u stale neighbour slots of the twelve tiles in both banks would show\n", "", stale_shown,
+           2 * TTF_SEEDS * (TTF_NEIGHBOURS_MAX - 1));
     stimulus_free(&stimulus);
 }
 
@@ -1280,13 +2936,6 @@ struct tile_event {
     uint64_t expect;
     unsigned cone_tracks;
 };
-
-static void set_to_event(const struct track_set *set, struct ttf_event *event)
-{
-    ttf_event_clear(event);
-    for (unsigned k = 0; k < set->count; k++)
-        ttf_event_add(event, set->word[k], ttf_track_sector(set->word[k]) >= 4);
-}
 
 /* Stale words in empty slots */
 static void tile_replay(struct tile_event *tile, const struct ttf_event *event)
@@ -1726,6 +3375,7 @@ int main(int argc, char **argv)
     badlast_case(argv[2], (int)depth);
     config_case(argv[2], (int)depth);
     resets_case(argv[2], (int)depth);
+    report_stuck_windows();
     tile_case(argv[2]);
     return 0;
 }

@@ -5,7 +5,7 @@ module ttf_top_tb;
 
   // PARAMETERS
 
-  localparam int CONE_DEPTH = 8;                  // default of ttf_top, not passed down
+  localparam int CONE_DEPTH = 10;                 // default of ttf_top, not passed down
   localparam int LATENCY = 104 + 2 * (CONE_DEPTH - 1) + (CONE_DEPTH - 1) * (CONE_DEPTH - 2) / 2;
   localparam int LIST_LENGTH = 12;
   localparam int EVENT_PERIOD = 64;
@@ -16,6 +16,7 @@ module ttf_top_tb;
   localparam int STATUS_AGE = 16;                 // ring cycles; captured status may lag by about 12
   localparam int RELOAD_QUIET = 8;                // ring cycles of ring_busy low that close a reload
   localparam int RING_TIMEOUT = 400;              // ring cycles
+  localparam int UPDATE_RING_CYCLES = 12;         // ring_update to ring_busy low, once the older copy is free
   localparam int SWEEP_STEPS = 12;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.3;            // keeps ring edges off the core clock grid
@@ -256,6 +257,8 @@ module ttf_top_tb;
   bit frame_doubt [MAX_FRAMES];                   // its last may have ended a resynchronization
   expectation_t frame_expect [MAX_FRAMES];
   resolution_t frame_resolution [MAX_FRAMES];
+  int frame_resolved_ring [MAX_FRAMES];           // ring cycle when its list left or it was dropped
+  int frame_content [MAX_FRAMES];                 // configuration its list matched alone, or -1
   string frame_reason [MAX_FRAMES];
 
   // INPUT RULES
@@ -371,6 +374,8 @@ module ttf_top_tb;
     frame_stored[f] = open_stored;
     classify(f, aligned, ordinary);
     frame_resolution[f] = frame_expect[f] == LIST_NONE ? LOST : OPEN;
+    frame_resolved_ring[f] = ring_cycle;
+    frame_content[f] = -1;
 
     // against the model's flags
     if (f >= event_count)
@@ -397,6 +402,8 @@ module ttf_top_tb;
   int update_content [MAX_UPDATES];
   int update_start [MAX_UPDATES];                 // core cycle of the ring_update
   int update_settle [MAX_UPDATES];                // core cycle when ring_busy was seen low again
+  int update_ring_start [MAX_UPDATES];
+  int update_epoch [MAX_UPDATES];
   bit update_may_fail [MAX_UPDATES];              // cut by a ring reset
   int update_next = 0;
   int config_in_force = -1;
@@ -425,6 +432,8 @@ module ttf_top_tb;
     update_content[k] = content;
     update_start[k] = cycle;
     update_settle[k] = OPEN_CYCLE;
+    update_ring_start[k] = ring_cycle;
+    update_epoch[k] = epoch;
     update_may_fail[k] = !ring_rst_n;
     update_count++;
     shadow_content = ring_rst_n ? content : -1;
@@ -457,6 +466,7 @@ module ttf_top_tb;
       if (frame_resolution[f] == OPEN) begin
         frame_expect[f] = LIST_NONE;
         frame_resolution[f] = LOST;
+        frame_resolved_ring[f] = ring_cycle;
         frame_reason[f] = "in flight at a core reset";
       end
     end
@@ -548,6 +558,7 @@ module ttf_top_tb;
 
   function automatic void resolve_lost(int f);
     frame_resolution[f] = LOST;
+    frame_resolved_ring[f] = ring_cycle;
     if (frame_expect[f] == LIST_MUST)
       fail($sformatf("frame %0d (T=%0d): no list", f, frame_T[f]));
     else if (epoch_listed[frame_epoch[f]])
@@ -605,6 +616,9 @@ module ttf_top_tb;
                  && update_settle[update_next] < frame_tag[f]) begin
       update_next++;
     end
+
+    if (old_match != new_match && old_config != new_config)
+      frame_content[f] = old_match ? old_config : new_config;
   endfunction
 
   function automatic void complete_list();
@@ -648,6 +662,7 @@ module ttf_top_tb;
       if (frame_resolution[f] == OPEN)
         resolve_lost(f);
     frame_resolution[found] = LISTED;
+    frame_resolved_ring[found] = ring_cycle;
     epoch_listed[frame_epoch[found]] = 1'b1;
 
     latency = cycle - frame_T[found];
@@ -661,8 +676,9 @@ module ttf_top_tb;
 
   function automatic void monitor_tau();
     if (!rst_n) begin
-      if (tau_valid && cycle > reset_assert_cycle && !reset_reported) begin
-        fail("tau_valid high during the core reset");
+      if ((tau_valid || tau_last || tau_data != '0) && cycle > reset_assert_cycle && !reset_reported) begin
+        fail($sformatf("tau_valid %0d, tau_last %0d, tau_data %016h during the core reset", tau_valid, tau_last,
+                       tau_data));
         reset_reported = 1'b1;
       end
       list_entries = 0;
@@ -730,6 +746,8 @@ module ttf_top_tb;
   bit sweep_reset_done = 1'b0;
   logic [207:0] ring_register = '0;
   bit ring_register_known = 1'b0;
+  int ring_quiet = 0;                             // ring cycles since the last control was driven
+  bit ring_out_reported = 1'b0;
 
   function automatic bit ring_ordinary();
     return ring_rst_n && ring_cycle - ring_release_cycle >= SYNC_EDGES;
@@ -739,7 +757,8 @@ module ttf_top_tb;
     shadow_content = -1;
     if (update_count > 0 && update_settle[update_count - 1] == OPEN_CYCLE)
       update_may_fail[update_count - 1] = 1'b1;
-    update_lost_expected = -1;
+    if (update_lost_expected != 0)
+      update_lost_expected = -1;
     ring_register_known = 1'b0;
   endfunction
 
@@ -771,6 +790,17 @@ module ttf_top_tb;
 
     if (update && !capture && ring_ordinary() && ring_busy_seen)
       update_lost_expected = 1;
+
+    // ring_data_out shows bit 0 of the ring register in every cycle, not only while shifting
+    if (ring_register_known && ring_ordinary() && ring_quiet > RING_INPUT_STAGES
+        && ring_out_seen != ring_register[0] && !ring_out_reported) begin
+      fail($sformatf("ring_data_out is %0d in an idle ring cycle, bit 0 of the ring register is %0d", ring_out_seen,
+                     ring_register[0]));
+      ring_out_reported = 1'b1;
+    end
+    ring_quiet = shift || update || capture ? 0 : ring_quiet + 1;
+    if (capture)
+      ring_register_known = 1'b0;
 
     ring_shift = shift;
     ring_update = update;
@@ -841,9 +871,58 @@ module ttf_top_tb;
       fail($sformatf("ring_busy low in ring cycle %0d, right after a ring_update that was taken", ring_cycle));
   endtask
 
+  // Ring cycle by which every frame tagged before the given core cycle had left or been dropped, leaving out frames
+  // whose list showed the given configuration. It is -1 while one of them is in flight and -2 when a frame's fate
+  // is not known.
+  function automatic int tagged_before_done(int tag_limit, int newer_content);
+    int done_ring = 0;
+
+    if (previous_aligned + 1 < tag_limit)
+      return -1;
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_epoch[f] != epoch || frame_tag[f] >= tag_limit)
+        continue;
+      if (newer_content >= 0 && frame_content[f] == newer_content)
+        continue;
+      if (frame_expect[f] == LIST_MAY)
+        return -2;
+      if (frame_resolution[f] == OPEN)
+        return -1;
+      if (frame_resolved_ring[f] > done_ring)
+        done_ring = frame_resolved_ring[f];
+    end
+    return done_ring;
+  endfunction
+
+  // The older copy is written only once no event tagged with it is in flight, and then without delay. Frames tagged
+  // while the previous transfer was under way carry either copy. They are left out of the early bound, and of the
+  // late bound only when their list showed the newer configuration.
+  function automatic void check_transfer_time(int index);
+    int older;
+    int free_ring;
+    int from;
+
+    if (index == 0 || update_may_fail[index] || update_may_fail[index - 1] || update_settle[index - 1] == OPEN_CYCLE
+        || update_epoch[index] != epoch || update_epoch[index - 1] != epoch)
+      return;
+
+    older = tagged_before_done(update_start[index - 1] - 2, -1);
+    if (older == -1)
+      fail($sformatf("update %0d: ring_busy fell while an event tagged with the older copy was in flight", index));
+
+    free_ring = tagged_before_done(update_settle[index - 1] + 2, update_content[index - 1]);
+    if (free_ring < 0)
+      return;
+    from = free_ring > update_ring_start[index] ? free_ring : update_ring_start[index];
+    if (ring_cycle - from > UPDATE_RING_CYCLES)
+      fail($sformatf("update %0d: ring_busy fell %0d ring cycles after the older copy was free, over %0d",
+                     index, ring_cycle - from, UPDATE_RING_CYCLES));
+  endfunction
+
   task automatic ring_update_settle(int index);
     wait_ring_idle("after an update");
     update_settle[index] = cycle;
+    check_transfer_time(index);
     if (update_may_fail[index]) begin
       current_copy_expected = -1;
     end else begin
@@ -1103,6 +1182,13 @@ module ttf_top_tb;
         ring_load(k);
         ring_update_issue(k, index);
         ring_update_settle(index);
+
+        // The same word again, while events of the older copy are still in flight, so the transfer must wait. Done
+        // for one configuration only, so that each copy holds configurations for long spans.
+        if (k == 2) begin
+          ring_update_issue(k, index);
+          ring_update_settle(index);
+        end
       end
     join
     drain();
@@ -1188,6 +1274,15 @@ module ttf_top_tb;
     read_status("captured in the first cycle after a ring reset", 1);
     resume();
     wait_ring_idle("after the ring reset");
+    wait_frames(1);
+
+    // An update sampled one edge before the ring logic leaves reset is ignored, so it sets no update_lost.
+    ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+    ring_reset_now(2);
+    ring_idle(2 + SYNC_EDGES - 2);
+    ring_drive(1'b0, 1'b1, 1'b0, 1'b0);
+    wait_ring_idle("after the ring reset");
+    capture_and_check("after an update one edge before the ring reset ended", 1);
     wait_frames(1);
 
     // reset during a transfer

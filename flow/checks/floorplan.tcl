@@ -6,17 +6,21 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # TARGETS
-# Tiles route M2 to M6 and bring their supply out on M7 straps. The top routes M2 to M7.
+# Tiles route M2 to M6 and bring their supply out on M7 straps. The top routes M2 to M7. Keep-outs are the
+# clearance in x and y round each macro, in um. Tiles keep 2 um at their sides and only four rows at the
+# spine edge, where the spine registers meet the tile pins.
 switch $level {
   ttf_tile {
     set signal_layers {M2 M6}
     set supply_pin_layer M7
     set chain_target 4
+    set keep_outs {}
   }
   ttf_top {
     set signal_layers {M2 M7}
     set supply_pin_layer ""
     set chain_target 5
+    set keep_outs {ttf_tile {2.0 1.08} fakeregfile_128x64 {2.0 1.08}}
   }
   default {
     fail "no targets for a design named $level"
@@ -33,12 +37,17 @@ proc is_macro {inst} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it.
+# Cells, taps and macros over the core, as sign-off counts it. At the top the macros fill most of the core, so
+# the limit holds the standard cells over the rows that are left.
 set area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isFiller]} {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {![is_macro $inst]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
   }
 }
 if {[$core dx] * [$core dy] == 0} {
@@ -46,6 +55,19 @@ if {[$core dx] * [$core dy] == 0} {
   finish floorplan
 }
 set utilization [expr {100.0 * $area / ([$core dx] * [$core dy])}]
+if {$level eq "ttf_top"} {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  if {$row_area == 0} {
+    fail "utilization: [$block getName] has no rows"
+    finish floorplan
+  }
+  note [format "utilization with macros %.1f%% of the core" $utilization]
+  set utilization [expr {100.0 * $cell_area / $row_area}]
+}
 if {[info exists ::env(CHECK_UTILIZATION)]} {
   set limit [expr {100.0 * $::env(CHECK_UTILIZATION)}]
   if {$utilization > $limit} {
@@ -58,14 +80,39 @@ if {[info exists ::env(CHECK_UTILIZATION)]} {
 }
 
 # KEEP-OUTS
-# Standard cells stay inside the core and out of the halo around every macro.
-set halo [ord::microns_to_dbu [expr {[info exists ::env(CHECK_MACRO_HALO)] ? $::env(CHECK_MACRO_HALO) : 2.0}]]
-set macro_boxes {}
+# Standard cells stay inside the core, out of the keep-out round every macro, and out of the channels between
+# neighbouring tiles of a row.
+set keep_out_boxes {}
+set tiles {}
 foreach inst [$block getInsts] {
-  if {[is_macro $inst]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  if {![is_macro $inst]} continue
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {![dict exists $keep_outs $master]} {
+    fail "keep-out: no keep-out is set for macro [$inst getName] ($master)"
+    continue
+  }
+  lassign [lmap value [dict get $keep_outs $master] {ord::microns_to_dbu $value}] side edge
+  lappend keep_out_boxes [list "the keep-out of [$inst getName]" [expr {[$box xMin] - $side}] \
+    [expr {[$box yMin] - $edge}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $edge}]]
+  if {$master eq "ttf_tile"} {
+    lappend tiles [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set widest_channel [ord::microns_to_dbu 10.0]
+foreach west $tiles {
+  lassign $west west_name - west_bottom west_east west_top
+  set nearest ""
+  foreach east $tiles {
+    lassign $east - east_west east_bottom
+    if {$east_bottom == $west_bottom && $east_west > $west_east && $east_west - $west_east <= $widest_channel
+        && ($nearest eq "" || $east_west < [lindex $nearest 1])} {
+      set nearest $east
+    }
+  }
+  if {$nearest ne ""} {
+    set keep_out_boxes [linsert $keep_out_boxes 0 [list "the channel between $west_name and [lindex $nearest 0]" \
+      $west_east $west_bottom [lindex $nearest 1] $west_top]]
   }
 }
 set strays 0
@@ -77,12 +124,13 @@ foreach inst [$block getInsts] {
       fail "keep-out: [$inst getName] lies outside the core"
     }
   }
-  foreach macro $macro_boxes {
-    lassign $macro name x0 y0 x1 y1
+  foreach keep_out $keep_out_boxes {
+    lassign $keep_out name x0 y0 x1 y1
     if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
       if {[incr strays] <= 10} {
-        fail "keep-out: [$inst getName] lies in the halo of $name"
+        fail "keep-out: [$inst getName] lies in $name"
       }
+      break
     }
   }
 }
@@ -331,8 +379,8 @@ foreach net [$block getNets] {
   $decoder begin [$net getWire]
   for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
     if {$opcode > $odb::dbWireDecoder_VWIRE} continue
-    set level [[$decoder getLayer] getRoutingLevel]
-    if {$level < [layer_number $lowest] || $level > [layer_number $highest]} {
+    set wire_level [[$decoder getLayer] getRoutingLevel]
+    if {$wire_level < [layer_number $lowest] || $wire_level > [layer_number $highest]} {
       incr high_wires
       break
     }

@@ -107,13 +107,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# KEEP-OUTS
+# The channels between tiles carry only routing and the supply, so each is blocked over the full tile height,
+# with half a channel outside the end tiles. The spine edge keeps only four rows clear, so that the spine
+# registers sit next to the tile pins. Each SRAM keeps 2 um clear at its sides and four rows above and below.
+set side_keep_out [expr {$channel / 2}]
+set edge_keep_out 1.08
+
+proc keep_out {x0 y0 x1 y1} {
+  global margin core_right core_top
+  set x0 [expr {max($x0, $margin)}]
+  set y0 [expr {max($y0, $margin)}]
+  set x1 [expr {min($x1, $core_right)}]
+  set y1 [expr {min($y1, $core_top)}]
+  if {$x1 > $x0 && $y1 > $y0} {
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+  }
+}
+
+foreach row {north south} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ttf_tile"} continue
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > [ord::microns_to_dbu $spine_axis]}]
+    if {$north == ($row eq "north")} {
+      lappend boxes [lmap edge {xMin yMin xMax yMax} {ord::dbu_to_microns [$box $edge]}]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  lassign [lindex $boxes 0] row_west bottom
+  lassign [lindex $boxes end] - - row_east top
+  keep_out [expr {$row_west - $side_keep_out}] $bottom $row_west $top
+  keep_out $row_east $bottom [expr {$row_east + $side_keep_out}] $top
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    keep_out [lindex $boxes $i-1 2] $bottom [lindex $boxes $i 0] $top
+  }
+  if {$row eq "north"} {
+    keep_out [expr {$row_west - $side_keep_out}] [expr {$bottom - $edge_keep_out}] \
+      [expr {$row_east + $side_keep_out}] $bottom
+  } else {
+    keep_out [expr {$row_west - $side_keep_out}] $top \
+      [expr {$row_east + $side_keep_out}] [expr {$top + $edge_keep_out}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  lassign [lmap edge {xMin yMin xMax yMax} {ord::dbu_to_microns [[$inst getBBox] $edge]}] x0 y0 x1 y1
+  keep_out [expr {$x0 - $side_keep_out}] $y0 $x0 $y1
+  keep_out $x1 $y0 [expr {$x1 + $side_keep_out}] $y1
+  keep_out [expr {$x0 - $side_keep_out}] [expr {$y0 - $edge_keep_out}] [expr {$x1 + $side_keep_out}] $y0
+  keep_out [expr {$x0 - $side_keep_out}] $y1 [expr {$x1 + $side_keep_out}] [expr {$y1 + $edge_keep_out}]
+}
+
 # ROWS AND TAPS
-# A halo of half a channel removes the rows between tiles, and keeps cells off the SRAM pin edges.
+# The tap halo cuts the rows to the same keep-outs, so no row is left in a channel.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x [expr {$channel / 2}] \
-  -halo_width_y 1.08
+  -halo_width_x $side_keep_out \
+  -halo_width_y $edge_keep_out
 
 # PINS
 set north_band "[expr {$spine_axis + 1.5}]-[expr {$spine_axis + 30}]"

@@ -3,6 +3,7 @@ read_db $build/3_pdn.odb
 source flow/top/setup.tcl
 read_sdc constraints/ttf_top_func.sdc
 source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # SCAN FLOPS
 # Every plain flop but the synchronizer stages becomes the scan flop of the same drive, as in the tile.

@@ -4,6 +4,13 @@ TILE_VIEWS ?= $(TOP_BUILD)/tile
 TILE_PLACED ?= build/ttf_tile/7_place.odb
 TOP_EARLY ?= $(TOP_BUILD)/4_place.odb
 
+# PLACEMENT
+# Cells may fill 58% of the rows before the clock tree, as in the tile.
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7
+TOP_UTILIZATION_PLACED := 0.58
+TOP_LAYERS := MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
+
 TOP_STAGE := flow/common/stage.sh
 TOP_COMMON := flow/top/setup.tcl flow/common/tile.tcl $(sort $(wildcard constraints/ttf_top_*.sdc))
 TILE_VIEW_FILES := $(TILE_VIEWS)/ttf_tile.lef $(TILE_VIEWS)/ttf_tile_ss.lib
@@ -22,7 +29,8 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_ORFS_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/ttf_top/base
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture tile-abstract signoff-early-top top-folders
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture tile-abstract signoff-early-top top-folders \
+  check-floorplan-top check-faults-top
 
 top-folders:
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TILE_VIEWS)
@@ -49,7 +57,7 @@ top-pdn: top-floorplan
 top-place: top-pdn
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/place.stamp -o $(TOP_BUILD)/4_place.odb -o $(TOP_BUILD)/4_place.def \
 	  $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_COMMON) $(TILE_VIEW_FILES) -- \
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/top/place.tcl
+	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/place.log flow/top/place.tcl
 
 top-picture: top-place
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/picture.stamp -o $(TOP_BUILD)/ttf_top_place.png \
@@ -68,6 +76,24 @@ tile-abstract: top-folders tile-place
 	    env TILE_DB=$(TILE_PLACED) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
 	      -log $(TOP_BUILD)/logs/abstract_$$corner.log flow/abstract/write_views.tcl || exit 1; \
 	done
+
+# CHECKS
+# The root Makefile exports the tile's limits, so the top's own are given on each command line.
+TOP_PLACED := $(TOP_BUILD)/4_place.odb
+TOP_CHECK := env CHECK_UTILIZATION=$(TOP_UTILIZATION_PLACED) $(TOP_LAYERS)
+
+check-floorplan-top: top-place
+	$(TOP_CHECK) flow/checks/run.sh floorplan $(TOP_PLACED)
+
+# Every bad input must fail the check with its own message.
+check-faults-top: top-place
+	$(TOP_CHECK) flow/checks/fault.sh top_sram_orientation floorplan $(TOP_PLACED) "is R0, not MY"
+	$(TOP_CHECK) flow/checks/fault.sh top_tile_row floorplan $(TOP_PLACED) "in the south row is R0, not MX"
+	$(TOP_CHECK) flow/checks/fault.sh top_channel_cell floorplan $(TOP_PLACED) "lies in the channel between"
+	$(TOP_CHECK) flow/checks/fault.sh top_spine_edge floorplan $(TOP_PLACED) "lies in the keep-out of u_tile"
+	$(TOP_CHECK) flow/checks/fault.sh top_pin_side floorplan $(TOP_PLACED) "pin side: tau_last is on the west edge"
+	$(TOP_CHECK) flow/checks/fault.sh top_routing_layer floorplan $(TOP_PLACED) "MAX_ROUTING_LAYER is M6, not M7"
+	$(TOP_CHECK) flow/checks/fault.sh top_utilization floorplan $(TOP_PLACED) "allowed at this stage"
 
 # EARLY SIGNOFF
 signoff-early-top: $(if $(filter %.v,$(TOP_EARLY)),top-synth,top-place)
