@@ -38,7 +38,8 @@ Findings
        ring for the shadow, and events are dropped and counted until a
        valid copy is held.
      - Bench runs ``core_reset`` and ``ring_reset``, each in mid-traffic
-       and mid-transfer, with an access in the first cycle after release.
+       and mid-transfer, with an access in the first cycle after release,
+       and ``status`` for the drop counters.
    * - 3
      - Registering ``scan_en`` and ``scan_mode`` at the pins puts them in a
        chain and breaks shift.
@@ -143,7 +144,7 @@ Second reading
        update, which needs the handshake idle and, after a ring reset,
        4 ring cycles with the acknowledge low. Only control flops are
        reset. The core takes the whole update or none of it.
-     - Bench run ``ring_reset``: the ring reset swept across the cycles
+     - Bench run ``ring_sweep``: the ring reset swept across the cycles
        round the core's capture of a pending transfer.
    * - R2
      - After a ring reset alone and then a core reset alone, the shadow
@@ -162,8 +163,8 @@ Second reading
      - After a core reset, a bad ``last``, or any cycle without a valid
        copy, every track up to and including the next aligned ``last`` is
        dropped, and that ``last`` gives no list.
-     - Bench runs ``core_reset`` (configuration valid in mid-frame) and
-       ``badlast``.
+     - Bench runs ``midframe`` (configuration made valid in mid-frame
+       after a core reset) and ``badlast``.
    * - R4
      - ``last`` with ``valid`` low is undefined, so an event with one empty
        stream looks one-sided; the null tau entry is undefined too.

@@ -49,17 +49,17 @@ stitched by the flow.
 Track word
 ~~~~~~~~~~
 
-=========  ======  =============================================
-bits       field   format
-=========  ======  =============================================
-[14:0]     pT      unsigned, 1/32 GeV
-[26:15]    phi     unsigned, global, 2 pi/4096 per LSB
-[38:27]    eta     signed, 2 pi/4096 per LSB
-[48:39]    z0      signed, 1 LSB
-[49]       charge  0 for +1, 1 for -1
-[53:50]    quality unsigned, carried but not used
-[63:54]    zero    ignored on input
-=========  ======  =============================================
+=========  =======  =============================================
+bits       field    format
+=========  =======  =============================================
+[14:0]     pT       unsigned, 1/32 GeV
+[26:15]    phi      unsigned, global, 2 pi/4096 per LSB
+[38:27]    eta      signed, 2 pi/4096 per LSB
+[48:39]    z0       signed, 1 LSB
+[49]       charge   0 for +1, 1 for -1
+[53:50]    quality  unsigned, carried but not used
+[63:54]    zero     ignored on input
+=========  =======  =============================================
 
 The sector of a track is phi[11:9] (word bits [26:24]). Sectors 0 to 3
 belong on stream A and sectors 4 to 7 on stream B.

@@ -1064,8 +1064,8 @@ static void report_windows(const struct stimulus *stimulus, int depth)
                 }
             }
         }
-        printf("%-9s   configuration %u: %u of %u window bits of the twelve tiles change a list entry when flipped\n", "",
-               c, count, total);
+        printf("%-9s   configuration %u: %u of %u window bits of the twelve tiles change a list entry when flipped\n",
+               "", c, count, total);
     }
 }
 
@@ -2539,8 +2539,8 @@ static void add_heavy_frame(struct stimulus *stimulus, int lone, int odd)
         for (int t = 0; t < 3; t++) {
             int pt = t == tied ? tied_pt : 21800 - 600 * (3 * c + t) - random_range(0, 50);
 
-            set_add(&set, make_track(pt, bin * 16 + random_range(0, 15), eta + random_range(0, 8), z0 + random_range(-3, 3),
-                                     t == 1 ? !charge : charge));
+            set_add(&set, make_track(pt, bin * 16 + random_range(0, 15), eta + random_range(0, 8),
+                                     z0 + random_range(-3, 3), t == 1 ? !charge : charge));
         }
     }
     set_shuffle(&set);
@@ -2582,8 +2582,8 @@ static void add_origin_frame(struct stimulus *stimulus, int rank)
                                  random_range(-100, 100), (unsigned)random_range(0, 1)));
     set_add(&set, make_track(seed_pt, random_range(30, 50), random_range(0, 8), random_range(-2, 2), 1));
     for (int k = 0; k < 3; k++)
-        set_add(&set, make_track(random_range(100, 390), random_range(10, 120), random_range(-60, 60), random_range(-5, 5),
-                                 1));
+        set_add(&set, make_track(random_range(100, 390), random_range(10, 120), random_range(-60, 60),
+                                 random_range(-5, 5), 1));
     plan_start(&plan, TTF_EVENT_PERIOD);
     plan_add_set(&plan, &set);
     plan_cycles(&plan, cycles, stimulus->junk);
@@ -2722,7 +2722,8 @@ static void add_thinned_frame(struct stimulus *stimulus, const struct ttf_cycle 
             continue;
         for (unsigned s = 1; s < old_trace.neighbours; s++) {
             uint64_t triplet[3] = {seeds[k].track, trace.neighbour[0], old_trace.neighbour[s]};
-            unsigned charges = ttf_track_charge(triplet[0]) + ttf_track_charge(triplet[1]) + ttf_track_charge(triplet[2]);
+            unsigned charges = ttf_track_charge(triplet[0]) + ttf_track_charge(triplet[1])
+                               + ttf_track_charge(triplet[2]);
             uint32_t m2;
             uint32_t pt2;
 
@@ -2762,7 +2763,8 @@ static void add_demoted_frame(struct stimulus *stimulus, const struct ttf_event 
             unsigned pt = word[lane] ? ttf_track_pt(*word[lane]) : 0;
 
             if (pt >= config->seed_pt_min && pt != top_pt)
-                *word[lane] = (*word[lane] & ~UINT64_C(0x7fff)) | (config->seed_pt_min - 1 - (unsigned)random_range(0, 40));
+                *word[lane] = (*word[lane] & ~UINT64_C(0x7fff))
+                              | (config->seed_pt_min - 1 - (unsigned)random_range(0, 40));
         }
     }
     add_copied_frame(stimulus, cycles, &frame);

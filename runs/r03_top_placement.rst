@@ -13,28 +13,41 @@ with 4 um channels, a 26.2 um spine, and the eight SRAMs MY in the 48 um
 west strip. Tile k sits in column 5 - k/2, so rank 0 is at the east end
 beside the tau registers.
 
-From 4_place_timing.rpt (SS, func, ideal clocks)::
+The first placement met setup with +72.0 ps on ``tau_last``. The
+project's floorplan check then failed it on keep-outs (1,657 cells within
+2 um of a tile or SRAM edge) and on missing routing-layer settings. The
+floorplan now blocks each 4 um channel over the full tile height, 1.08 um
+under each tile's spine edge and round each SRAM, and the place stage
+sets M2 to M7. From 4_place_timing.rpt of the re-placed top (SS, func,
+ideal clocks, the CI run of commit b9de688)::
 
   setup WNS 0.0 ps, TNS 0.0 ps
   utilization 80.4%
-  tau_last (output)                     443.00  370.98   72.02 (MET)
-  u_arbiter/g_unit[0].phi_difference_q[11]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  884.11  786.64   97.47 (MET)
+  tau_last (output)                     443.00  372.12   70.88 (MET)
+  u_arbiter/g_unit[1].phi_difference_q[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  889.88  800.55   89.32 (MET)
 
 =================================  =========================
 figure                             value
 =================================  =========================
-cells placed (tiles, SRAMs apart)  29,014
-standard-cell area                 5,438 um^2
-worst setup slack                  +72.0 ps (tau_last)
-crossing paths (max delay 941 ps)  +605.6 ps or more
+cells placed (tiles, SRAMs apart)  29,039
+SLVT share                         21.4%
+worst setup slack                  +70.9 ps (tau_last)
+crossing paths (max delay 941 ps)  +600.2 ps or more
 utilization of the core            80.4% (tiles and SRAMs included)
+utilization of the rows            21.9% (standard cells only)
+floorplan check                    pass, and its 7 bad inputs fail
 =================================  =========================
 
 The utilization counts the tiles and the SRAMs as placed area. The worst
 path is the tau register's clock-to-output and the wire to the east pin:
 timing-driven placement pulled the arbiter and the collection chain west,
-so the east strip is nearly empty. A region for the arbiter at the east
-end is the fix to try at the next placement.
+so the east strip is nearly empty. Three attempts to hold them there
+failed: a fence region made the global placer miscount the free area
+(GPL-0305), a fence for legalization alone could not place a collection
+register (DPL-0017), and moving the cells after global placement made
+repair take 25 minutes and left 7 flops unplaced (DPL-0036). The next try
+spreads those cells over the rows round the spine axis before
+legalization.
 
 Open: the top's scan chains are not stitched yet, so its SI pins have no
 driver; the clock trunk to the tile pins, hold and routing are the next
