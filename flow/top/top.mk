@@ -16,7 +16,7 @@ TOP_COMMON := flow/top/setup.tcl flow/common/tile.tcl $(sort $(wildcard constrai
 TILE_VIEW_FILES := $(TILE_VIEWS)/ttf_tile.lef $(TILE_VIEWS)/ttf_tile_ss.lib
 TOP_DONT_USE := $(TILE_DONT_USE)
 
-# The shared helpers in flow/common/tile.tcl take the build folder and the barred cells from TILE_BUILD and TILE_DONT_USE.
+# The procedures in flow/common/tile.tcl take the build folder and the barred cells from TILE_BUILD and TILE_DONT_USE.
 TOP_OPENROAD := env TILE_BUILD=$(TOP_BUILD) TILE_DONT_USE='$(TOP_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) \
   openroad -threads $(TOP_THREADS) -exit -no_init -no_splash
 
