@@ -6,11 +6,12 @@ TILE_RTL ?= $(sort $(wildcard rtl/ttf_tile*.sv rtl/ttf_gather*.sv rtl/ttf_fourve
 TILE_SDC ?= constraints/ttf_tile_func.sdc
 TILE_SHIFT_SDC ?= constraints/ttf_tile_shift.sdc
 
-# The top reads the placed tile for its views.
+# The checks read the placed tile.
 TILE_PLACED = $(TILE_BUILD)/7_place.odb
 
 include flow/tile/config.mk flow/tile/stages.mk
 -include flow/top/top.mk
+-include flow/checks/scripts.mk
 
 TILE_ORFS = $(TILE_BUILD)/orfs/results/asap7/ttf_tile/base
 TILE_NETLIST = $(TILE_ORFS)/1_2_yosys.v
@@ -127,3 +128,24 @@ tile-ci: check-flow check-floorplan tile-image
 
 signoff-early-tile: tile-place
 	signoff run signoff/ttf_tile.toml --early $(TILE_PLACED)
+
+# SIGN-OFF
+# Both levels from the committed sources to GDS, the sign-off command on each, then the project's own scripts.
+# The tile's whole run comes first, since the top's levels check reads it. Every part runs, and the target
+# fails if any part failed.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+
+.PHONY: signoff top-sources
+signoff:
+	@status=0; \
+	$(MAKE) tile-final top-final || status=1; \
+	signoff run signoff/ttf_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ttf_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# SUPPLY FEED POINTS
+# The committed feed points follow the top's grid, and are written again whenever it changes.
+top-sources: top-pdn
+	env TOP_PDN_DB=build/ttf_top/3_pdn.odb TOP_SOURCES=signoff/ttf_top.sources.toml \
+	  openroad -exit -no_init -no_splash -threads 1 flow/top/bumps.tcl

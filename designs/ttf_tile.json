@@ -62,7 +62,8 @@
       "+test=ring_sweep +case=config",
       "+test=core_after_ring +case=resets",
       "+test=midframe +case=resets",
-      "+test=status +case=corners"
+      "+test=status +case=corners",
+      "+test=handover"
     ]
   },
   "spec": "doc/plan.rst",

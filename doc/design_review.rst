@@ -62,7 +62,9 @@ Findings
      - The enumerator takes its own copies of the seed fields and the cut
        windows at the store hand-over; store entries are 82 bits.
      - Tile test at ``CONE_DEPTH`` = 10 against the model (``make -C tb
-       tile10``), events back to back.
+       tile10``), events back to back, and bench run ``handover``, whose
+       windows change between events that fill every neighbour slot
+       (r07).
    * - 6
      - The seeds of ranks 10 and 11 reach the tiles with the first replay
        pair, so pair 0 is compared with the previous seed.

@@ -297,6 +297,25 @@ tile pin are within 20 ps. The SRAM clock pins are on the register tree.
 ``ring_clk`` has a small tree in the north-west corner for the ring, its
 shadow and the ring side of the handshakes.
 
+The trunk is built by script before the tree builder runs
+(flow/top/cts.tcl). It runs along the spine axis from the clk pin to the
+east-most tile, with a buffer at most every 60 um. Each tile clock pin
+has a BUFx24 of its own, 3 um into the spine. The plain registers are
+grouped by position along the spine (the west strip, each tile column,
+the east strip), and each group, each clock gate and each 2 x 2 block of
+SRAMs gets a tap on the trunk. A clock gate whose registers lie in
+several groups is cloned, one copy a group, with the same enables. The
+tree builder then builds only below the taps. Every tap is brought to
+the latest of the tile pins plus the tile's insertion delay (188 ps at
+SS, 113 ps at FF from the tile's views) by BUFx2 delay buffers, the
+count chosen for the least error at the worse corner, because a tile's
+insertion and a chain of buffers do not scale alike from SS to FF.
+
+The tile's own tree is built by the tree builder from its clk pin, with
+BUFx12 buffers and clock wires on M4 to M6; the 35 clock gates are sinks
+with trees of their own. Its registers see the clock 168 to 207 ps after
+the pin at SS, and 99 to 123 ps at FF.
+
 The only crossings are the handshakes' request and acknowledge, each
 through a two-flop ``ttf_sync``, and the held words that they qualify.
 They are bounded by set_max_delay of one core period with set_false_path
@@ -306,8 +325,27 @@ Test
 ~~~~
 
 Every flop but the synchronizers is a scan flop, and chains never mix
-``clk`` and ``ring_clk``. Each tile has four chains, which the top joins
-in spine order. Clock gates are ASAP7 ICG cells behind
+``clk`` and ``ring_clk``. Each tile has four chains of 993 flops, stitched
+by location: the flops are dealt into four vertical strips, and each
+chain climbs one half of its strip and comes back down the other, so
+that both ends are at the spine edge. The top stitches its own flops in
+one loop, east along the north side of the spine and back west along the
+south side, and deals its 1,592 ``clk`` flops in turn to chains 0 to 3.
+Chain c passes chain c of every tile in spine order (``u_tile_10``, 8, 6,
+4, 2, 0 in the north row from west to east, then 1, 3, 5, 7, 9, 11 in the
+south row from east to west), so each of chains 0 to 3 holds 13,508
+flops. Chain 4 holds the 473 ``ring_clk`` flops. Clock gates are ASAP7 ICG cells behind
 ``ttf_clock_gate``, with the test enable on ``scan_mode``. ``scan_en`` and
 ``scan_mode`` are not registered at the pins, since a scan register there
 would break shift.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that declares this section, with the
+RTL of commit 9fed1b0 unchanged. The first pass of both levels through
+routing and sign-off (r05 to r08) called for no RTL change: its misses
+lie in the flow, the constraints and the layout. Coverage from all bench
+runs together is 100% of lines and branches at both levels, with no
+exclusion (r07). From here on, every RTL change names its reason, a
+report, a review finding or a failing test, in its commit and in runs/.

@@ -2925,6 +2925,244 @@ static void corners_case(const char *root, int depth)
     stimulus_free(&stimulus);
 }
 
+/* HAND-OVER */
+
+/*
+ * The two window configurations of the hand-over case pass triplets whose pT sums lie near these values, in
+ * 1/32 GeV. Every other counting triplet of a cluster falls between or below them. The annulus differs, so that a
+ * candidate word shows which configuration gave its isolation sum.
+ */
+#define HANDOVER_LOW_SUM 4500
+#define HANDOVER_HIGH_SUM 7100
+#define HANDOVER_SEED_PT 3300
+#define HANDOVER_UPDATES 3
+#define HANDOVER_LATE_TRIPLETS 8
+
+/* The second pair of configurations widens each window by 20, so that no two ring words are equal. */
+static struct ttf_config handover_config(int high, int variant)
+{
+    int sum = high ? HANDOVER_HIGH_SUM : HANDOVER_LOW_SUM;
+    uint32_t low = (uint32_t)(sum - 200 - 20 * variant);
+    uint32_t top = (uint32_t)(sum + 200 + 20 * variant);
+
+    return make_config(HANDOVER_SEED_PT - 350, 100, high ? 180 : 200, 16, 150, 0, 0xffffffffu, low * low, top * top);
+}
+
+/* Centres of the eta bins 96 to 127 and -128 to -97, three bins a cluster */
+static int handover_eta_bin(unsigned step)
+{
+    unsigned count = 22;
+    unsigned index = step % count;
+
+    if (index < 10)
+        return 97 + 3 * (int)index;
+    if (index == 10)
+        return 126;
+    if (index < 21)
+        return -127 + 3 * ((int)index - 11);
+    return -98;
+}
+
+/* Candidate word of a tile that cuts its triplets from `late` on with the newer windows */
+static uint64_t handover_fault_word(const struct ttf_tile_trace *older, const struct ttf_tile_trace *newer,
+                                    unsigned late)
+{
+    const struct ttf_triplet *best = 0;
+
+    for (unsigned t = 0; t < older->triplets; t++) {
+        const struct ttf_triplet *triplet = t >= late ? &newer->triplet[t] : &older->triplet[t];
+
+        if (triplet->passes && (!best || triplet->pt2 > best->pt2))
+            best = triplet;
+    }
+    if (!best)
+        return TTF_NULL_WORD;
+    return ttf_candidate_word(best->charge, best->i, best->j, older->isolation, best->pt2, best->m2);
+}
+
+/*
+ * Eight cluster seeds with exactly nine cone tracks, of which four are hard: slots 0 and 1 make a triplet in the
+ * lower window and slots 7 and 8 one in the higher window. A tile that cuts any of its last eight triplets with the
+ * next event's windows then sends a word that neither configuration gives. After the higher window that word is
+ * null, and after the lower one it carries the older isolation sum. The four other ranks have three tracks at large
+ * eta, so that every cosh and sinh entry is read and checked.
+ */
+static void add_handover_frame(struct stimulus *stimulus, const struct ttf_config *older,
+                               const struct ttf_config *newer, const int cluster_rank[TTF_SEEDS], unsigned sweep)
+{
+    const struct ttf_config *low_config = older->pt2_min < newer->pt2_min ? older : newer;
+    int last_slot = TTF_NEIGHBOURS_MAX - 1;
+
+    for (int tries = 0; tries < TRIES; tries++) {
+        struct placed_track track[TTF_EVENT_TRACKS];
+        struct ttf_cycle cycles[FRAME_CAPACITY];
+        struct frame_plan plan;
+        struct ttf_frame frame;
+        struct ttf_event_result older_result;
+        struct ttf_event_result newer_result;
+        struct ttf_event_result low_result;
+        struct ttf_replay replay;
+        int sector_order[TTF_SECTORS];
+        int clusters = 0;
+        int others = 0;
+        unsigned count = 0;
+        int accepted = 1;
+
+        for (int s = 0; s < TTF_SECTORS; s++)
+            sector_order[s] = s;
+        for (int s = TTF_SECTORS - 1; s > 0; s--) {
+            int other = random_range(0, s);
+            int swap = sector_order[s];
+            sector_order[s] = sector_order[other];
+            sector_order[other] = swap;
+        }
+
+        for (int k = 0; k < TTF_SEEDS; k++) {
+            int pt = HANDOVER_SEED_PT - 20 * k;
+            int z0 = random_range(-100, 100);
+            unsigned charge = (good_frames(stimulus) + (unsigned)k) % 2;
+            uint64_t seed;
+            int dphi;
+            int deta;
+
+            if (!cluster_rank[k]) {
+                int sector = sector_order[others++];
+                int bin = handover_eta_bin(k == 0 ? sweep : (unsigned)random_range(0, 21));
+                int side = random_chance(50) ? -1 : 1;
+                int neighbour_pt = (HANDOVER_LOW_SUM - pt) / 2;
+
+                seed = make_track(pt, sector * 512 + random_range(30, 480), 16 * bin + random_range(4, 11), z0,
+                                  charge);
+                track[count++] = (struct placed_track){seed, sector, -1};
+                track[count++] = (struct placed_track){
+                    offset_track(seed, neighbour_pt, random_range(-10, 10), side * 16, random_dz(4), !charge), sector,
+                    -1};
+                track[count++] = (struct placed_track){
+                    offset_track(seed, neighbour_pt, random_range(-10, 10), -side * 16, random_dz(4), charge), sector,
+                    -1};
+                continue;
+            }
+
+            {
+                int sector = sector_order[clusters++];
+                int eta = random_range(100, 1000) * (random_chance(50) ? 1 : -1);
+                int early_pt = (HANDOVER_LOW_SUM - pt) / 2;
+                int late_pt = (HANDOVER_HIGH_SUM - pt) / 2;
+
+                seed = make_track(pt, sector * 512 + 256 + random_range(-30, 30), eta, z0, charge);
+                track[count++] = (struct placed_track){seed, sector, -1};
+                for (int slot = 0; slot <= last_slot; slot++) {
+                    uint64_t word;
+
+                    if (slot == 0 || slot == 1 || slot == last_slot - 1 || slot == last_slot) {
+                        int hard_pt = slot <= 1 ? early_pt : late_pt;
+                        unsigned hard_charge = slot == 0 || slot == last_slot ? !charge : charge;
+
+                        disk_offset(older->cone_r2 / 4, &dphi, &deta);
+                        word = offset_track(seed, hard_pt + random_range(-20, 20), dphi, deta,
+                                            random_dz((int)older->dz_max - 2), hard_charge);
+                    } else {
+                        disk_offset(older->cone_r2 - 400, &dphi, &deta);
+                        word = offset_track(seed, random_range(16, 100), dphi, deta,
+                                            random_dz((int)older->dz_max - 2), charge);
+                    }
+                    track[count++] = (struct placed_track){word, sector, slot};
+                }
+
+                /* One annulus track in both annuli and one in the wider only */
+                ring_offset(older->cone_r2, 180 * 180, &dphi, &deta);
+                track[count++] = (struct placed_track){
+                    offset_track(seed, random_range(16, 100), dphi, deta, random_dz((int)older->dz_max), charge),
+                    sector, -1};
+                ring_offset(180 * 180, 200 * 200, &dphi, &deta);
+                track[count++] = (struct placed_track){
+                    offset_track(seed, random_range(16, 100), dphi, deta, random_dz((int)older->dz_max), charge),
+                    sector, -1};
+            }
+        }
+        if (clusters != SLOT_CLUSTERS)
+            fatal("handover: %d cluster seeds", clusters);
+
+        plan_start(&plan, TTF_EVENT_PERIOD);
+        place_in_slot_order(&plan, track, count);
+        plan_cycles(&plan, cycles, stimulus->junk);
+        preview(stimulus, cycles, plan.length, &frame);
+        if (frame.flags != TTF_FRAME_GOOD)
+            fatal("handover: frame is not good");
+
+        ttf_event_list(&frame.event, older, TTF_CONE_DEPTH_MAX, &older_result);
+        ttf_event_list(&frame.event, newer, TTF_CONE_DEPTH_MAX, &newer_result);
+        ttf_event_list(&frame.event, low_config, TTF_CONE_DEPTH_MAX, &low_result);
+        ttf_replay_event(&frame.event, &replay);
+        for (int k = 0; k < TTF_SEEDS && accepted; k++) {
+            struct ttf_tile_trace older_trace;
+            struct ttf_tile_trace newer_trace;
+            uint64_t older_word = older_result.list[k];
+            uint64_t newer_word = newer_result.list[k];
+            uint64_t fault_word;
+
+            if (!cluster_rank[k]) {
+                accepted = low_result.list[k] != TTF_NULL_WORD;
+                continue;
+            }
+            ttf_tile(&older_result.seed[k], &replay, older, TTF_CONE_DEPTH_MAX, &older_trace);
+            ttf_tile(&newer_result.seed[k], &replay, newer, TTF_CONE_DEPTH_MAX, &newer_trace);
+            accepted = older_trace.cone_tracks == TTF_NEIGHBOURS_MAX && older_word != TTF_NULL_WORD
+                && newer_word != TTF_NULL_WORD && older_word == older_result.candidate[k]
+                && newer_word == newer_result.candidate[k];
+            for (unsigned late = 1; late <= HANDOVER_LATE_TRIPLETS && accepted; late++) {
+                fault_word = handover_fault_word(&older_trace, &newer_trace, older_trace.triplets - late);
+                accepted = fault_word != older_word && fault_word != newer_word;
+            }
+        }
+        if (accepted) {
+            append_cycles(stimulus, cycles, plan.length);
+            return;
+        }
+    }
+    fatal("handover: no frame found");
+}
+
+/*
+ * Window updates alternate between the two configurations, the lower one first. The frames up to each update's end
+ * are built for that change, and each change gives eight ranks a cluster, so that every rank meets two changes.
+ */
+static void handover_case(const char *root, int depth)
+{
+    static const unsigned cluster_masks[HANDOVER_UPDATES + 1] = {0x0ff, 0xf0f, 0xff0, 0x0ff};
+    struct stimulus stimulus;
+    unsigned sweep = 0;
+
+    random_seed(7);
+    stimulus_start(&stimulus, "handover", 0);
+    for (unsigned c = 0; c <= HANDOVER_UPDATES; c++) {
+        struct ttf_config config = handover_config(c % 2 == 1, (int)c / 2);
+
+        stimulus_config(&stimulus, &config, c == 0 ? 0 : 8 * TTF_EVENT_PERIOD + (c - 1) * CONFIG_SPACING);
+    }
+
+    add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
+    expect_flags(&stimulus, TTF_FRAME_RESYNC);
+    while (stimulus.cycles < stimulus.apply_cycle[HANDOVER_UPDATES] + CONFIG_SETTLE_LATE + 8 * TTF_EVENT_PERIOD) {
+        uint32_t end = (uint32_t)stimulus.cycles + TTF_EVENT_PERIOD - 1;
+        unsigned change = 0;
+        int cluster_rank[TTF_SEEDS];
+        unsigned newer;
+
+        while (change < HANDOVER_UPDATES && end >= stimulus.apply_cycle[change + 1] + CONFIG_SETTLE_LATE)
+            change++;
+        newer = change < HANDOVER_UPDATES ? change + 1 : change - 1;
+        for (int k = 0; k < TTF_SEEDS; k++)
+            cluster_rank[k] = (cluster_masks[change] >> k) & 1;
+        add_handover_frame(&stimulus, &stimulus.config[change], &stimulus.config[newer], cluster_rank, sweep);
+        expect_flags(&stimulus, TTF_FRAME_GOOD);
+        sweep += !cluster_rank[0];
+    }
+
+    write_case(&stimulus, root, depth);
+    stimulus_free(&stimulus);
+}
+
 /* TILE TEST */
 
 #define TILE_DEPTH 10
@@ -3377,6 +3615,7 @@ int main(int argc, char **argv)
     badlast_case(argv[2], (int)depth);
     config_case(argv[2], (int)depth);
     resets_case(argv[2], (int)depth);
+    handover_case(argv[2], (int)depth);
     report_stuck_windows();
     tile_case(argv[2]);
     return 0;

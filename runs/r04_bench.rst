@@ -54,3 +54,5 @@ pair 60 to pair 52 is not seen by the top bench, because consecutive
 events have the same windows except at configuration updates. The tile
 test at ``CONE_DEPTH`` = 10 (``make -C tb tile10``, in CI) covers that
 hazard, but it is not one of signoff's benches.
+
+The seed-4 hand-over gap is caught since the ``handover`` run (r07).

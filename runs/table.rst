@@ -3,17 +3,26 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the SS
 corner in ``func``, with 5% OCV and 28 ps of setup uncertainty, on ideal
-clocks and estimated wires until the clock tree is built. Hold, overflow
-and DRC stay empty until the clock tree and routing exist.
+clocks and estimated wires until the clock tree is built. Hold is at the FF
+corner, after the clock tree. After routing, timing is from extracted
+parasitics (the tile's whole ``signoff`` run for r05); before it, from
+placement or global-route estimates, as the record says. DRC counts the
+router's markers and the deck's judged markers.
 
-===  ========  ====================  =========  ========  ====  ========  ===  ==================  ======================
-run  level     stage reached         WNS (ps)   TNS (ps)  hold  overflow  DRC  area                record
-===  ========  ====================  =========  ========  ====  ========  ===  ==================  ======================
-r01  ttf_tile  synthesis, n = 8                                                3,261.0 um^2 cells  r01_tile_sizing.rst
-r01  ttf_tile  synthesis, n = 10                                               3,387.2 um^2 cells  r01_tile_sizing.rst
-r02  ttf_tile  placement, n = 8      -78.0      -493                                               r02_tile_placement.rst
-r02  ttf_tile  placement, n = 10     0 (+34.6)  0                              7,835.7 um^2 die    r02_tile_placement.rst
-r03  ttf_top   placement             0 (+72.0)  0                              127,462 um^2 die    r03_top_placement.rst
-r03  ttf_top   placement, keep-outs  0 (+70.9)  0                              127,462 um^2 die    r03_top_placement.rst
-r04  ttf_top   bench, mutants                                                                      r04_bench.rst
-===  ========  ====================  =========  ========  ====  ========  ===  ==================  ======================
+===  ========  ====================  =========  ========  =====  ========  ===  ==================  =======================
+run  level     stage reached         WNS (ps)   TNS (ps)  hold   overflow  DRC  area                record
+===  ========  ====================  =========  ========  =====  ========  ===  ==================  =======================
+r01  ttf_tile  synthesis, n = 8                                                 3,261.0 um^2 cells  r01_tile_sizing.rst
+r01  ttf_tile  synthesis, n = 10                                                3,387.2 um^2 cells  r01_tile_sizing.rst
+r02  ttf_tile  placement, n = 8      -78.0      -493                                                r02_tile_placement.rst
+r02  ttf_tile  placement, n = 10     0 (+34.6)  0                               7,835.7 um^2 die    r02_tile_placement.rst
+r03  ttf_top   placement             0 (+72.0)  0                               127,462 um^2 die    r03_top_placement.rst
+r03  ttf_top   placement, keep-outs  0 (+70.9)  0                               127,462 um^2 die    r03_top_placement.rst
+r04  ttf_top   bench, mutants                                                                       r04_bench.rst
+r05  ttf_tile  routed, r05a          -6.7       -6.7      +3.8   0         0    4,028.9 um^2 cells  r05_tile_route.rst
+r05  ttf_tile  routed, r05b          0 (+27.8)  0         +12.8  0         0    4,098.2 um^2 cells  r05_tile_route.rst
+r06  ttf_top   clock tree, r06a      0 (+1.5)   0         -50.8                                     r06_top_clock_route.rst
+r06  ttf_top   global route, r06b    0 (+37.3)  0         +10.0  7,102                              r06_top_clock_route.rst
+r07  both      bench, coverage                                                                      r07_coverage.rst
+r08  both      own scripts                                                                          r08_own_checks.rst
+===  ========  ====================  =========  ========  =====  ========  ===  ==================  =======================

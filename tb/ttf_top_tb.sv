@@ -18,6 +18,7 @@ module ttf_top_tb;
   localparam int RING_TIMEOUT = 400;              // ring cycles
   localparam int UPDATE_RING_CYCLES = 12;         // ring_update to ring_busy low, once the older copy is free
   localparam int SWEEP_STEPS = 12;
+  localparam int SATURATION_CYCLES = 32768 + SECTOR_DEPTH;   // two tracks a cycle
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.3;            // keeps ring edges off the core clock grid
   localparam real SWEEP_FIRST_NS = -3.0;
@@ -1067,6 +1068,8 @@ module ttf_top_tb;
       fail($sformatf("status %s: bits 207 to 35 are %044h, not zero", label, status[207:35]));
   endfunction
 
+  logic [207:0] last_status;
+
   task automatic read_status(string label, int next_content);
     logic [207:0] status;
 
@@ -1076,6 +1079,7 @@ module ttf_top_tb;
     ring_register = config_memory[next_content][207:0];
     ring_register_known = 1'b1;
     check_status(status, label);
+    last_status = status;
   endtask
 
   task automatic capture_and_check(string label, int next_content);
@@ -1169,7 +1173,7 @@ module ttf_top_tb;
     drain();
   endtask
 
-  task automatic test_config();
+  task automatic test_config(bit repeat_update);
     start_up();
     fork
       run_to_end();
@@ -1185,7 +1189,7 @@ module ttf_top_tb;
 
         // The same word again, while events of the older copy are still in flight, so the transfer must wait. Done
         // for one configuration only, so that each copy holds configurations for long spans.
-        if (k == 2) begin
+        if (repeat_update && k == 2) begin
           ring_update_issue(k, index);
           ring_update_settle(index);
         end
@@ -1458,6 +1462,15 @@ module ttf_top_tb;
     run_to_end();
     drain();
     capture_and_check("at the end", 0);
+
+    // Sectors 0 and 4 fill up in a frame with no last, so every further track is dropped and the counter must stop
+    // at its top value.
+    lone_cycles = SATURATION_CYCLES;
+    while (lone_cycles > 0)
+      @(posedge clk);
+    capture_and_check("after 65,536 dropped tracks", 0);
+    if (last_status[15:0] != 16'hffff)
+      fail($sformatf("status: dropped_tracks is %0d after 65,536 dropped tracks, not 65535", last_status[15:0]));
   endtask
 
   // RUN
@@ -1507,7 +1520,8 @@ module ttf_top_tb;
 
       case (test_name)
         "workload", "corners", "badlast": test_plain();
-        "config":                         test_config();
+        "config":                         test_config(1'b1);
+        "handover":                       test_config(1'b0);
         "core_reset":                     test_core_reset();
         "ring_reset":                     test_ring_reset();
         "ring_sweep":                     test_ring_sweep();

@@ -2,13 +2,19 @@ set build $::env(TILE_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES
-proc read_libraries {{corner SS}} {
+# With a scene name, the libraries go to that timing corner of a session with several.
+proc read_libraries {{corner SS} {scene ""}} {
   global platform
   source $platform/liberty_suppressions.tcl
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+      set file $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+      if {$scene eq ""} {
+        read_liberty $file
+      } else {
+        read_liberty -corner $scene $file
+      }
     }
   }
 }
@@ -26,10 +32,18 @@ proc read_netlist {netlist} {
   source $platform/setRC.tcl
 }
 
-proc open_stage {odb} {
+# Several library corners make a session with one timing corner each, named in lower case (ss, ff).
+proc open_stage {odb {corners SS}} {
   global platform
   read_db $odb
-  read_libraries
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+    foreach corner $corners {
+      read_libraries $corner [string tolower $corner]
+    }
+  } else {
+    read_libraries [lindex $corners 0]
+  }
   set_dont_use [get_lib_cells $::env(TILE_DONT_USE)]
   source $platform/setRC.tcl
 }
@@ -177,4 +191,62 @@ proc timing_summary {} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   format "setup WNS %.1f ps, TNS %.1f ps" [expr {min($worst, 0)}] $total
+}
+
+# Worst and total negative slack of one timing corner in ps, for max (setup) or min (hold).
+proc corner_slack {scene side} {
+  set found [sta::find_scene $scene]
+  list [sta::time_sta_ui [sta::worst_slack_scene $found $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $found $side]]
+}
+
+proc slack_summary {scenes {sides {max min}}} {
+  set text ""
+  foreach scene $scenes {
+    foreach side $sides {
+      set check [dict get {max setup min hold} $side]
+      lassign [corner_slack $scene $side] worst total
+      append text [format "%-3s %-6s worst %7.1f ps, TNS %9.1f ps\n" $scene $check $worst $total]
+    }
+  }
+  return $text
+}
+
+# Clock arrival at the registers (clock gates left out) at each corner, as the port budgets measure it.
+proc clock_arrival_summary {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set text ""
+  dict for {scene mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $scene]
+    }
+    set times [lsort -real $times]
+    append text [format "%-3s clock arrival min %6.1f, mean %6.1f, max %6.1f ps at %d registers\n" $scene \
+      [sta::time_sta_ui [lindex $times 0]] [sta::time_sta_ui $mean] [sta::time_sta_ui [lindex $times end]] \
+      [llength $times]]
+  }
+  return $text
+}
+
+proc cell_summary {block} {
+  set vt_counts {L 0 R 0 SL 0}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+    dict incr vt_counts $vt
+  }
+  format "cells %d (taps and fill left out), LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    {*}[lmap vt {L R SL} {expr {100.0 * [dict get $vt_counts $vt] / $cells}}]
+}
+
+proc peak_memory {} {
+  set channel [open /proc/self/status]
+  set status [read $channel]
+  close $channel
+  regexp {VmHWM:\s+(\d+) kB} $status -> kilobytes
+  format "peak memory %.2f GB" [expr {$kilobytes / 1048576.0}]
 }

@@ -54,13 +54,19 @@ proc port_buffer {bterm inside_net} {
   global block buffer_master
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master scan_port_buffer_$name]
-  set port_net [odb::dbNet_create $block scan_port_net_$name]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $port_net
   if {$old_net ne "NULL" && ![llength [$old_net getITerms]]} {
     odb::dbNet_destroy $old_net
   }
+
+  # An input's net keeps the port's name, since write_verilog joins a port only to a net of its own name.
+  if {[$bterm getIoType] eq "INPUT"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+  } else {
+    set port_net [odb::dbNet_create $block scan_port_net_$name]
+  }
+  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $inside_net

@@ -1,7 +1,6 @@
 TOP_BUILD := build/ttf_top
 TOP_THREADS ?= $(NUM_CORES)
 TILE_VIEWS ?= $(TOP_BUILD)/tile
-TILE_PLACED ?= build/ttf_tile/7_place.odb
 TOP_EARLY ?= $(TOP_BUILD)/4_place.odb
 
 # PLACEMENT
@@ -30,7 +29,8 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_ORFS_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/ttf_top/base
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-picture tile-abstract signoff-early-top top-folders \
-  check-floorplan-top check-faults-top
+  check-floorplan-top check-faults-top top-scan top-cts top-groute top-route top-final top-final-database \
+  top-gds top-report top-route-picture
 
 top-folders:
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TILE_VIEWS)
@@ -64,16 +64,86 @@ top-picture: top-place
 	  $(TOP_BUILD)/4_place.def flow/top/picture.py $(TILE_VIEWS)/ttf_tile.lef -- \
 	  $(PYTHON_EXE) flow/top/picture.py $(TOP_BUILD) $(TILE_VIEWS) $(TOP_BUILD)/ttf_top_place.png
 
+# SCAN, CLOCK TREE AND ROUTING
+TOP_CORNER_VIEWS := $(TILE_VIEW_FILES) $(TILE_VIEWS)/ttf_tile_ff.lib $(TILE_VIEWS)/ttf_tile_ss.rpt \
+  $(TILE_VIEWS)/ttf_tile_ff.rpt
+TOP_CLOCK_SCRIPTS := flow/top/corners.tcl flow/top/clock_procs.tcl flow/top/scan_procs.tcl
+
+top-scan: top-place
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/scan.stamp -o $(TOP_BUILD)/5_scan.odb -o $(TOP_BUILD)/5_scan.rpt \
+	  $(TOP_BUILD)/4_place.odb flow/top/scan.tcl flow/top/scan_procs.tcl $(TOP_COMMON) $(TILE_VIEW_FILES) -- \
+	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/scan.log flow/top/scan.tcl
+
+top-cts: top-scan
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/cts.stamp -o $(TOP_BUILD)/6_cts.odb -o $(TOP_BUILD)/6_cts.rpt \
+	  $(TOP_BUILD)/5_scan.odb flow/top/cts.tcl $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
+
+# GLOBAL AND DETAILED ROUTE
+TOP_CONGESTION_ITERATIONS ?= 10
+TOP_DETAILED_ITERATIONS ?= 64
+
+top-groute: top-cts
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/groute.stamp -o $(TOP_BUILD)/7_groute.odb -o $(TOP_BUILD)/7_groute.rpt \
+	  $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/groute.log flow/top/groute.tcl
+
+top-route: top-groute
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/route.stamp -o $(TOP_BUILD)/8_route.odb -o $(TOP_BUILD)/reports/8_route_drc.rpt \
+	  $(TOP_BUILD)/7_groute.odb flow/top/route.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
+
+# FINAL DATABASE, GDS AND REPORTS
+TILE_GDS ?= build/ttf_tile/final.gds
+TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
+
+top-final: top-gds top-report top-route-picture
+
+top-final-database: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/final.stamp $(foreach file,$(TOP_FINAL),-o $(file)) \
+	  $(TOP_BUILD)/8_route.odb flow/top/final.tcl flow/top/corners.tcl flow/common/tile.tcl $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
+
+# The tile's GDS is an input only once it exists, and the merge fails without it unless TOP_GDS_WITHOUT_TILE=1.
+top-gds: top-final-database
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/gds.stamp -o $(TOP_BUILD)/final.gds \
+	  $(TOP_BUILD)/final.def flow/top/gds.sh $(TILE_VIEWS)/ttf_tile.lef $(wildcard $(TILE_GDS)) -- \
+	  env TOP_GDS_WITHOUT_TILE=$(TOP_GDS_WITHOUT_TILE) flow/top/gds.sh $(TOP_BUILD) $(TILE_VIEWS) $(TILE_GDS)
+
+TOP_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/reports/final_$(mode)_$(corner).rpt))
+
+top-report: top-final-database
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/report.stamp $(foreach file,$(TOP_REPORTS),-o $(file)) \
+	  -o $(TOP_BUILD)/reports/final_physical.rpt \
+	  $(TOP_FINAL) $(TOP_BUILD)/reports/8_route_drc.rpt flow/top/report.tcl flow/top/physical.tcl \
+	  $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  sh -c "for mode in func shift; do for corner in SS FF; do \
+	    env REPORT_MODE=\$$mode REPORT_CORNER=\$$corner $(TOP_OPENROAD) \
+	      -log $(TOP_BUILD)/logs/report_\$${mode}_\$$corner.log flow/top/report.tcl || exit 1; \
+	  done; done; $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/physical.log flow/top/physical.tcl"
+
+top-route-picture: top-gds
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/route_picture.stamp -o $(TOP_BUILD)/ttf_top_routed.png \
+	  $(TOP_BUILD)/final.gds flow/top/route_picture.py -- \
+	  $(PYTHON_EXE) flow/top/route_picture.py $(TOP_BUILD)/final.gds $(TOP_BUILD)/ttf_top_routed.png
+
 # TILE VIEWS
-# Each corner is written in a session of its own. With several corners loaded, every view would take the slow
-# corner's clock-to-output and hide hold misses at the top.
-tile-abstract: top-folders tile-place
+# The views come from the routed tile, whose clock is propagated and whose report gives the insertion delay
+# that the top's taps are balanced to. Each corner is written in a session of its own. With several corners
+# loaded, every view would take the slow corner's clock-to-output and hide hold misses at the top.
+TILE_VIEW_SOURCE ?= $(TILE_BUILD)/final.odb
+
+tile-abstract: top-folders tile-final
 	for corner in SS FF TT; do \
-	  views="-o $(TILE_VIEWS)/ttf_tile_$$(echo $$corner | tr A-Z a-z).lib"; \
+	  name=$(TILE_VIEWS)/ttf_tile_$$(echo $$corner | tr A-Z a-z); \
+	  views="-o $$name.lib -o $$name.rpt"; \
 	  [ $$corner = SS ] && views="$$views -o $(TILE_VIEWS)/ttf_tile.lef"; \
 	  $(TOP_STAGE) $(TOP_BUILD)/stamps/abstract_$$corner.stamp $$views \
-	    $(TILE_PLACED) flow/abstract/write_views.tcl flow/common/tile.tcl $(sort $(wildcard constraints/ttf_tile_*.sdc)) -- \
-	    env TILE_DB=$(TILE_PLACED) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
+	    $(TILE_VIEW_SOURCE) flow/abstract/write_views.tcl flow/common/tile.tcl \
+	    $(sort $(wildcard constraints/ttf_tile_*.sdc)) -- \
+	    env TILE_DB=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner $(TOP_OPENROAD) \
 	      -log $(TOP_BUILD)/logs/abstract_$$corner.log flow/abstract/write_views.tcl || exit 1; \
 	done
 
