@@ -46,8 +46,9 @@ Findings
      - serious
      - Clocks, raw resets, ``scan_en`` and ``scan_mode`` are not registered
        and go out on buffer trees.
-     - ``shift`` mode timing at both levels; scan shift simulation of the
-       final netlists (with the chains, next milestone).
+     - ``shift`` mode timing at both levels (the tile's whole ``signoff``
+       run, r05); scan shift simulation of the routed tile and of the top
+       after its clock tree, every chain (r08).
    * - 4
      - An early or one-sided ``last`` is not caught; replays overlap, or two
        events merge in one slot.
@@ -85,22 +86,25 @@ Findings
      - serious
      - The top's own trunk to the tile clock pins, with the spine registers
        on taps delayed by each tile's measured insertion.
-     - Flat timing across the hierarchy at SS and FF (next milestone, once
-       both levels are routed).
+     - Tile pins against their facing registers at the top's clock tree
+       stage (r06: within 3 to 29 ps at SS, six tiles over 20 ps, open);
+       flat timing across the hierarchy at SS and FF once the top is
+       routed (open).
    * - 9
      - One feed point per 50 um bump gives 1.7 to 2.0% drop, over the top's
        1.5% share.
      - serious
      - Each bump is modelled as points along the M9 straps under its pad,
        with a bump over each SRAM block.
-     - ``signoff`` ir at both levels, sum within 2% per rail (next
-       milestone).
+     - ``signoff`` ir at both levels and the IR sum script (r08); the tile
+       drops 0.28% (r05), the top is not routed yet (open).
    * - 10
      - The tile outline leaves no room for the tree and repair; 60 x 97 um
        ends at 66 to 75%.
      - serious
      - Outline from the scan-flop area times 1.16 to 1.33, over 0.62.
-     - Utilization check on the placed tile (CI) and the routed tile.
+     - Utilization check on the placed tile (CI) and the routed tile
+       (r08: 55.0%).
    * - 11
      - The sector was taken from a field that the track word lacks, so
        stream-B tracks read as sector 0 and are dropped.

@@ -117,3 +117,31 @@ not enough.
 
 Not run: detailed routing, fill, GDS, the top's timing after routing and
 its whole ``signoff`` run, and with them flat timing and the IR sum.
+
+Checks on the top after its clock tree
+--------------------------------------
+
+``signoff run --only structure,crossings,equiv,macros,grid,placement`` on a
+copy of the configuration that reads 6_cts.odb (not a sign-off run):
+placement, grid, macros and crossings pass. structure listed the ten
+zero bits of each track word as unread inputs; they are now allowed with
+that reason, and structure passes. equiv fails on the tiles' scan pins::
+
+  fail macros: 48 of 6664 macro inputs differ from the synthesised netlist: u_tile_9/scan_in[0], u_tile_9/scan_in[1], ...
+
+The RTL ties every tile's ``scan_in`` low, and the flow joins them into the
+chains. ``[[inserted]]`` takes only the final netlist's own ports (an entry
+``u_tile_*/scan_in*`` is refused: "matches no port of the final
+netlist"), so the chain through the tiles must be declared in the RTL,
+with the top's own flops stitched outside those links, or be judged in
+another way. This stands in signoff/pending.
+
+Weaknesses: the clock latency is about 620 ps at SS, with up to 25 delay
+buffers a tap, because the trunk is one line from the west pin and the
+west taps wait for the east end; a balanced trunk would remove most of
+them and the 20 ps misses with them. The ``ring_clk`` flops are spread
+along the spine to x = 306 um, so their tree does not stay in the
+north-west corner. Shift-mode timing into the tiles' ``scan_in`` pins was
+not reported. The port-buffer and chain procedures of flow/top/scan_procs.tcl
+repeat those of flow/tile/place.tcl; moving them into flow/common would
+change the inputs of every tile stage and route the tile again.

@@ -49,7 +49,8 @@ How they work
   the tile's setup and hold slack read from its ``signoff`` report, which
   must come from that exact database.
 - IR drop: the drops of VDD and VSS from the two levels' ``signoff``
-  reports, added per rail, against 2%.
+  reports, added per rail, against 2%. On the tile's real report it reads
+  0.279% on VDD and 0.260% on VSS; the top's report does not exist yet.
 
 Results
 -------
@@ -95,3 +96,7 @@ and macros; the four-state run judges
 ``tau_data`` and ``cand_data`` as data, counting their unknown cycles
 without failing on them; the channel check judges the gaps in x between
 tiles of one row, since the gap across the spine is the spine itself.
+
+The four-state bench (flow/checks/xprop_tb.sv) repeats the ring-load
+and reset tasks of the top testbench, because it runs in Icarus on its
+own; a shared include would serve both.

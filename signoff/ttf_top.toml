@@ -55,3 +55,12 @@ reason = "the shadow word and its valid flag are held from the request's rise un
 scheme = "qualified"
 from = ["u_config.status_word"]
 reason = "the status word is held while the status request is high, and the ring side takes it only on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["trk_a_data[54]", "trk_a_data[55]", "trk_a_data[56]", "trk_a_data[57]", "trk_a_data[58]", "trk_a_data[59]",
+  "trk_a_data[60]", "trk_a_data[61]", "trk_a_data[62]", "trk_a_data[63]", "trk_b_data[54]", "trk_b_data[55]",
+  "trk_b_data[56]", "trk_b_data[57]", "trk_b_data[58]", "trk_b_data[59]", "trk_b_data[60]", "trk_b_data[61]",
+  "trk_b_data[62]", "trk_b_data[63]"]
+reason = "the zero field of the track word is ignored on input"
