@@ -342,8 +342,7 @@ would break shift.
 RTL freeze
 ----------
 
-The RTL is frozen as of the commit that declares this section, with the
-RTL of commit 9fed1b0 unchanged. The first pass of both levels through
+The RTL is frozen at commit 41515dc, whose RTL is that of commit 9fed1b0. The first pass of both levels through
 routing and sign-off (r05 to r08) called for no RTL change: its misses
 lie in the flow, the constraints and the layout. Coverage from all bench
 runs together is 100% of lines and branches at both levels, with no
