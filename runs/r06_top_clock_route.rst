@@ -109,7 +109,22 @@ stage and both half stages in the west half of the spine, and the half
 stage that feeds columns 0 to 2 near x = 230 um, east of those columns.
 Their buses to the tiles cross the arbiter's wiring in the same gcells.
 
-Next, each judged again at global route: the arbiter and the collection
+The spine is full only in the horizontal direction, while the die is
+19% used, so the horizontal layers were given back tracks: with
+adjustments of 0.15 on M2, 0.10 on M4 and M6 and 0.25 on M3, M5 and M7,
+a global route alone on the same clock-tree database (run r06c, 4
+threads, 30 congestion iterations) ended with::
+
+  Total          5585498        978656           17.52%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 649454 um
+
+The flow now uses these adjustments with up to 40 congestion
+iterations. The stage itself, with its repairs, then the detailed route
+on this database were started at the end of this session; their outcome
+is not part of this record.
+
+If the detailed route fails where the spine is crowded, next, each
+judged again at global route: the arbiter and the collection
 end held in the east strip, where the plan puts them (r03 lists three
 failed ways to do it); a lower placement density in the spine; each half
 stage at the centre of its three columns; a taller spine if those are

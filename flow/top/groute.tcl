@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 # LAYERS
 # Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry the supply only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# The spine's buses run east to west, so the horizontal layers keep more of their tracks than the vertical ones.
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # Pin access is left to the detailed router, since it takes ten minutes at this size and runs there anyway.

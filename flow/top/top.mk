@@ -80,13 +80,17 @@ top-cts: top-scan
 	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/cts.log flow/top/cts.tcl
 
 # GLOBAL AND DETAILED ROUTE
-TOP_CONGESTION_ITERATIONS ?= 10
+# With 0.25 on every layer the spine overflowed horizontally (7,102) while the die was 19% used. These
+# adjustments left no overflow after 28 congestion iterations on the same clock tree database (r06).
+TOP_LAYER_ADJUSTMENTS ?= M2 0.15 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25
+TOP_CONGESTION_ITERATIONS ?= 40
 TOP_DETAILED_ITERATIONS ?= 64
 
 top-groute: top-cts
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/groute.stamp -o $(TOP_BUILD)/7_groute.odb -o $(TOP_BUILD)/7_groute.rpt \
 	  $(TOP_BUILD)/6_cts.odb flow/top/groute.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
 	  env $(TOP_LAYERS) TOP_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS) \
+	  TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/groute.log flow/top/groute.tcl
 
 top-route: top-groute
