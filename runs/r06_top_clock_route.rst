@@ -119,9 +119,14 @@ threads, 30 congestion iterations) ended with::
   [INFO GRT-0018] Total wirelength: 649454 um
 
 The flow now uses these adjustments with up to 40 congestion
-iterations. The stage itself, with its repairs, then the detailed route
-on this database were started at the end of this session; their outcome
-is not part of this record.
+iterations. The stage itself (run r06d, 8 threads, from the same
+database) again reached no overflow (17.48% used). Its repairs on
+global-route parasitics inserted 125 buffers for 68 slew misses, left
+setup at +2.1 ps, and found 1,854 hold misses at FF (worst -114.9 ps,
+on ``u_config_ring.ring_q[23]``); hold repair ended at -32.3 ps, TNS
+-107 ps, on ``ring_q`` SI pins, after 23 buffers. The ``ring_clk`` flops are
+spread along the spine, so the ring's short tree does not reach them
+alike. The detailed route had not started when the session ended.
 
 If the detailed route fails where the spine is crowded, next, each
 judged again at global route: the arbiter and the collection

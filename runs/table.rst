@@ -20,9 +20,10 @@ r03  ttf_top   placement             0 (+72.0)  0                               
 r03  ttf_top   placement, keep-outs  0 (+70.9)  0                               127,462 um^2 die    r03_top_placement.rst
 r04  ttf_top   bench, mutants                                                                       r04_bench.rst
 r05  ttf_tile  routed, r05a          -6.7       -6.7      +3.8   0         0    4,028.9 um^2 cells  r05_tile_route.rst
-r05  ttf_tile  routed, r05b          0 (+27.8)  0         +12.8  0         0    4,098.2 um^2 cells  r05_tile_route.rst
+r05  ttf_tile  routed, r05b          0 (+27.8)  0         +12.8  0         0    4,062.5 um^2 cells  r05_tile_route.rst
 r06  ttf_top   clock tree, r06a      0 (+1.5)   0         -50.8                                     r06_top_clock_route.rst
 r06  ttf_top   global route, r06b    0 (+37.3)  0         +10.0  7,102                              r06_top_clock_route.rst
+r06  ttf_top   global route, r06d    0 (+2.1)   0         -32.3  0                                  r06_top_clock_route.rst
 r07  both      bench, coverage                                                                      r07_coverage.rst
 r08  both      own scripts                                                                          r08_own_checks.rst
 ===  ========  ====================  =========  ========  =====  ========  ===  ==================  =======================
