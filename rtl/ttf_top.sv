@@ -31,7 +31,10 @@ module ttf_top (
   output logic [4:0]  scan_out
 );
 
-  // The flow stitches the chains
+  // SCAN
+  // Chains 0 to 3 run from scan_in through chain c of every tile in loop order, tiles 10, 8, 6, 4, 2, 0 in the
+  // north row and 1, 3, 5, 7, 9, 11 in the south row, as declared at the tiles below. The flow stitches the
+  // top's own clk flops after tile 11 and the ring_clk flops into chain 4, and drives scan_out.
   assign scan_out = 5'd0;
 
   // RESETS
@@ -287,6 +290,7 @@ module ttf_top (
   // so that rank 0 is next to the tau port at the east end of the collection chain.
   logic [11:0]       cand_valid;
   logic [11:0][63:0] cand_data;
+  // Tile 11 ends the tile part of each chain, and the flow joins its scan_out to the top's own flops.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0][3:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -313,7 +317,7 @@ module ttf_top (
     .cand_data      (cand_data[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[2]),
     .scan_out       (tile_scan_out[0])
   );
 
@@ -339,7 +343,7 @@ module ttf_top (
     .cand_data      (cand_data[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[0]),
     .scan_out       (tile_scan_out[1])
   );
 
@@ -365,7 +369,7 @@ module ttf_top (
     .cand_data      (cand_data[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[4]),
     .scan_out       (tile_scan_out[2])
   );
 
@@ -391,7 +395,7 @@ module ttf_top (
     .cand_data      (cand_data[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[1]),
     .scan_out       (tile_scan_out[3])
   );
 
@@ -417,7 +421,7 @@ module ttf_top (
     .cand_data      (cand_data[4]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[6]),
     .scan_out       (tile_scan_out[4])
   );
 
@@ -443,7 +447,7 @@ module ttf_top (
     .cand_data      (cand_data[5]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[3]),
     .scan_out       (tile_scan_out[5])
   );
 
@@ -469,7 +473,7 @@ module ttf_top (
     .cand_data      (cand_data[6]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[8]),
     .scan_out       (tile_scan_out[6])
   );
 
@@ -495,7 +499,7 @@ module ttf_top (
     .cand_data      (cand_data[7]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[5]),
     .scan_out       (tile_scan_out[7])
   );
 
@@ -521,7 +525,7 @@ module ttf_top (
     .cand_data      (cand_data[8]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[10]),
     .scan_out       (tile_scan_out[8])
   );
 
@@ -547,7 +551,7 @@ module ttf_top (
     .cand_data      (cand_data[9]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[7]),
     .scan_out       (tile_scan_out[9])
   );
 
@@ -573,7 +577,7 @@ module ttf_top (
     .cand_data      (cand_data[10]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (scan_in[3:0]),
     .scan_out       (tile_scan_out[10])
   );
 
@@ -599,7 +603,7 @@ module ttf_top (
     .cand_data      (cand_data[11]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_out[9]),
     .scan_out       (tile_scan_out[11])
   );
 

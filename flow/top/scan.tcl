@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 
 # CHAIN ORDER
 # Every chain follows one loop: east along the north side of the spine, then back west along the south side,
-# so that it starts and ends near the scan pins at the west end of the south edge. Each tile is passed where
-# its scan_in pin lies on that loop, in the order north row west to east, then south row east to west.
+# so that it starts and ends near the scan pins at the west end of the south edge. The RTL joins chain c of
+# the tiles in loop order, from scan_in[c] to tile 11, and the top's own flops follow tile 11 round the loop.
 set die [$block getDieArea]
 set spine_axis [expr {([$die yMin] + [$die yMax]) / 2}]
 set loop_east [$die xMax]
@@ -19,15 +19,15 @@ set ring_flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]] || [is_synchronizer $inst]} continue
   set domain [clock_domain [$inst findITerm CLK]]
-  set stop [list flop $inst [loop_position [$inst getBBox]]]
+  set stop [list $inst [loop_position [$inst getBBox]]]
   switch $domain {
     clk { lappend core_flops $stop }
     ring_clk { lappend ring_flops $stop }
     default { error "[$inst getName] is clocked from '$domain', not clk or ring_clk" }
   }
 }
-set core_flops [lsort -real -index 2 $core_flops]
-set ring_flops [lsort -real -index 2 $ring_flops]
+set core_flops [lsort -real -index 1 $core_flops]
+set ring_flops [lsort -real -index 1 $ring_flops]
 
 # The core flops are dealt round the loop in turn, so every chain gets a quarter and all four run side by side.
 set core_chains 4
@@ -35,15 +35,11 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set stops {}
   for {set i $chain} {$i < [llength $core_flops]} {incr i $core_chains} {
-    lappend stops [lindex $core_flops $i]
+    lappend stops [lindex [lindex $core_flops $i] 0]
   }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ttf_tile"} continue
-    lappend stops [list tile $inst [loop_position [[$inst findITerm scan_in\[$chain\]] getBBox]]]
-  }
-  lappend chains [lsort -real -index 2 $stops]
+  lappend chains $stops
 }
-lappend chains $ring_flops
+lappend chains [lmap stop $ring_flops {lindex $stop 0}]
 
 # STITCHING
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -51,35 +47,33 @@ set lengths {}
 set tiles_passed {}
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set from_net [odb::dbNet_create $block scan_chain_in_$chain]
-  port_buffer [$block findBTerm scan_in\[$chain\]] $from_net
-  set flops 0
   set order {}
-  foreach stop [lindex $chains $chain] {
-    lassign $stop kind inst
-    if {$kind eq "flop"} {
-      [$inst findITerm SI] connect $from_net
-      set from_net [output_net $inst]
-      incr flops
-    } else {
-      set scan_in [$inst findITerm scan_in\[$chain\]]
-      set tie_net [$scan_in getNet]
-      $scan_in disconnect
-      if {$tie_net ne "NULL"} {
-        remove_unloaded $tie_net
-      }
-      $scan_in connect $from_net
-      set from_net [tile_scan_net $inst $chain]
-      lappend order [$inst getName]
+  if {$chain < $core_chains} {
+    # The RTL's chain through the tiles keeps its nets. It is followed from the port to its last tile, whose
+    # scan_out then feeds the top's flops.
+    set order [tile_chain [$block findBTerm scan_in\[$chain\]] $chain]
+    if {[llength $order] != 12} {
+      error "scan chain $chain passes [llength $order] tiles in the netlist, not 12: $order"
     }
+    move_loads [[$block findBTerm scan_in\[$chain\]] getNet] $from_net
+  }
+  port_buffer [$block findBTerm scan_in\[$chain\]] $from_net
+  if {$chain < $core_chains} {
+    set from_net [tile_scan_net [$block findInst [lindex $order end]] $chain]
+  }
+  foreach inst [lindex $chains $chain] {
+    [$inst findITerm SI] connect $from_net
+    set from_net [output_net $inst]
   }
   port_buffer [$block findBTerm scan_out\[$chain\]] $from_net
-  lappend lengths $flops
+  lappend lengths [llength [lindex $chains $chain]]
   lappend tiles_passed $order
 }
 odb::dbBoolProperty_create $block scan_chains_stitched 1
 
 # ELECTRICAL REPAIR
-# The chain nets between tiles are up to one tile pitch long. scan_en is released for the repair only, as at
+# The chain nets between tiles are up to one tile pitch long, and the one from tile 11 to the first top flop
+# crosses the spine. scan_en is released for the repair only, as at
 # placement.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]

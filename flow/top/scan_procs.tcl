@@ -86,8 +86,44 @@ proc tile_scan_net {inst chain} {
   return [$output getNet]
 }
 
-# The RTL ties scan_out and the tiles' scan_in low. A tie cell, and any buffer behind it, goes once it drives
-# nothing.
+# TILE CHAIN
+# The tiles that chain c passes, in order from the net behind the port, through buffers. Each tile's scan_out[c]
+# leads to the next tile's scan_in[c]; the walk ends where a net has no single load.
+proc tile_chain {bterm chain} {
+  set order {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set net "NULL"
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set pin [[[lindex $loads 0] getMTerm] getName]
+    if {[[$inst getMaster] getName] eq "ttf_tile" && $pin eq "scan_in\[$chain\]"} {
+      lappend order [$inst getName]
+      set net [[$inst findITerm scan_out\[$chain\]] getNet]
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  return $order
+}
+
+# Every load of a net moves to another net; the drivers stay.
+proc move_loads {from_net to_net} {
+  foreach iterm [$from_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to_net
+    }
+  }
+}
+
+# The RTL ties scan_out low. A tie cell, and any buffer behind it, goes once it drives nothing.
 proc remove_unloaded {net} {
   if {[llength [$net getBTerms]]} return
   set drivers {}
