@@ -71,7 +71,8 @@
       "+test=core_after_ring +case=resets",
       "+test=midframe +case=resets",
       "+test=status +case=corners",
-      "+test=handover"
+      "+test=handover",
+      "+test=corners +case=sector_full"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3163,6 +3163,285 @@ static void handover_case(const char *root, int depth)
     stimulus_free(&stimulus);
 }
 
+/* FULL SECTORS */
+
+#define SECTOR_FULL_FRAMES 24
+#define TRACK_MASK ((UINT64_C(1) << 54) - 1)
+
+enum { FOLLOW_DROPPED, FOLLOW_WRONG_STREAM, FOLLOW_IDLE, FOLLOW_KINDS };
+
+static uint64_t loose_track(unsigned sector, int pt_max)
+{
+    return make_track(random_range(GEV, pt_max), (int)sector * 512 + random_range(0, 511), random_range(-1600, 1600),
+                      random_range(-200, 200), (unsigned)random_range(0, 1));
+}
+
+/* Track in the sector, outside the seed's cone */
+static uint64_t sector_track(unsigned sector, uint64_t seed, const struct ttf_config *config, int pt_max)
+{
+    for (;;) {
+        uint64_t word = loose_track(sector, pt_max);
+
+        if (ttf_delta_r2(word, seed) > config->cone_r2)
+            return word;
+    }
+}
+
+/*
+ * Replay of a frame whose memories also took every word that was not accepted. Such a word is written to the sector
+ * that its bits [25:24] name on its stream, at that sector's count, which wraps to index 0 once the sector is full.
+ * With sector >= 0 only that sector is overwritten. The kind of the last word that overwrote each sector goes to kind.
+ */
+static void stray_write_replay(const struct ttf_cycle *cycles, unsigned length, const struct ttf_event *event,
+                               int sector, struct ttf_replay *replay, int kind[TTF_SECTORS])
+{
+    struct ttf_event written = *event;
+    unsigned count[TTF_SECTORS] = {0};
+
+    for (unsigned s = 0; s < TTF_SECTORS; s++)
+        kind[s] = -1;
+
+    for (unsigned n = 0; n < length; n++) {
+        for (unsigned stream = 0; stream < 2; stream++) {
+            int valid = stream ? cycles[n].b_valid : cycles[n].a_valid;
+            uint64_t word = (stream ? cycles[n].b_data : cycles[n].a_data) & TRACK_MASK;
+            int right_stream = (ttf_track_sector(word) >= 4) == (stream == 1);
+            unsigned target = 4 * stream + (unsigned)((word >> 24) & 3);
+
+            if (valid && right_stream && count[target] < TTF_SECTOR_DEPTH) {
+                count[target]++;
+                continue;
+            }
+            if (count[target] < TTF_SECTOR_DEPTH || (sector >= 0 && target != (unsigned)sector))
+                continue;
+            written.track[target][0] = word;
+            kind[target] = !valid ? FOLLOW_IDLE : (right_stream ? FOLLOW_DROPPED : FOLLOW_WRONG_STREAM);
+        }
+    }
+
+    for (unsigned s = 0; s < TTF_SECTORS; s++) {
+        if (count[s] != event->count[s])
+            fatal("sector_full: sector %u holds %u tracks, the model says %u", s, count[s], event->count[s]);
+    }
+    ttf_replay_event(&written, replay);
+}
+
+/* The sorter sees the accepted tracks, so only the replay changes */
+static void stray_write_list(const struct ttf_event *event, const struct ttf_replay *replay,
+                             const struct ttf_config *config, int depth, uint64_t list[TTF_SEEDS])
+{
+    struct ttf_seed seed[TTF_SEEDS];
+    uint64_t candidate[TTF_SEEDS];
+
+    ttf_sort_seeds(event, config->seed_pt_min, seed);
+    for (unsigned k = 0; k < TTF_SEEDS; k++)
+        candidate[k] = ttf_tile(&seed[k], replay, config, depth, 0);
+    ttf_overlap(seed, candidate, config->overlap_r2, list);
+}
+
+/*
+ * Three sectors of each stream are filled, each with a seed whose best triplet uses the sector's first track. After
+ * its sixteenth track each full sector gets one or two more words: tracks beyond the sixteenth, tracks of the other
+ * stream's sector with the same bits [25:24], or words with valid low. The fourth sector gets a few soft tracks, and
+ * the other idle cycles carry words of that sector, so that the planned words are the last ones that name a full
+ * sector.
+ */
+static void add_sector_full_frame(struct stimulus *stimulus, unsigned frame_number,
+                                  unsigned shown[2][FOLLOW_KINDS])
+{
+    const struct ttf_config *config = &stimulus->config[0];
+    int hard_max = (int)config->seed_pt_min - 1;
+
+    for (int tries = 0; tries < TRIES; tries++) {
+        struct ttf_cycle cycles[TTF_EVENT_PERIOD];
+        struct ttf_frame frame;
+        int planned[TTF_SECTORS];
+        int accepted = 1;
+
+        memset(cycles, 0, sizeof cycles);
+        for (unsigned stream = 0; stream < 2; stream++) {
+            unsigned spare = 4 * stream + (frame_number + 3 * stream) % 4;
+            uint64_t word[4][TTF_SECTOR_DEPTH + 2];
+            int valid[4][TTF_SECTOR_DEPTH + 2];
+            unsigned length[4] = {0};
+            unsigned next[4] = {0};
+            int token[TTF_EVENT_PERIOD];
+            unsigned tokens = 0;
+
+            for (unsigned local = 0; local < 4; local++) {
+                unsigned sector = 4 * stream + local;
+                unsigned charge = (unsigned)random_range(0, 1);
+                int kind = (int)((local + frame_number + stream) % FOLLOW_KINDS);
+                int dphi;
+                int deta;
+                uint64_t seed;
+                uint64_t rest[TTF_SECTOR_DEPTH - 1];
+                unsigned count = 0;
+
+                planned[sector] = -1;
+                if (sector == spare) {
+                    for (int k = random_range(0, 3); k > 0; k--) {
+                        word[local][length[local]] = loose_track(sector, hard_max);
+                        valid[local][length[local]++] = 1;
+                    }
+                    continue;
+                }
+                planned[sector] = kind;
+
+                /* Seed, and its first neighbour as the sector's first track */
+                seed = make_track(random_range((int)config->seed_pt_min + 100, 3000),
+                                  (int)sector * 512 + 256 + random_range(-60, 60), random_range(-1000, 1000),
+                                  random_range(-150, 150), charge);
+                disk_offset(config->cone_r2 / 4, &dphi, &deta);
+                word[local][length[local]] = offset_track(seed, random_range(250, hard_max), dphi, deta,
+                                                          random_dz((int)config->dz_max - 2), !charge);
+                valid[local][length[local]++] = 1;
+
+                rest[count++] = seed;
+                disk_offset(config->cone_r2 - 400, &dphi, &deta);
+                rest[count++] = offset_track(seed, random_range(120, hard_max), dphi, deta,
+                                             random_dz((int)config->dz_max - 2), (unsigned)random_range(0, 1));
+                disk_offset(config->cone_r2 - 400, &dphi, &deta);
+                rest[count++] = offset_track(seed, random_range(GEV, 120), dphi, deta,
+                                             random_dz((int)config->dz_max - 2), (unsigned)random_range(0, 1));
+                while (count < TTF_SECTOR_DEPTH - 1)
+                    rest[count++] = sector_track(sector, seed, config, hard_max);
+                for (unsigned k = count; k > 1; k--) {
+                    unsigned other = (unsigned)random_range(0, (int)k - 1);
+                    uint64_t swap = rest[k - 1];
+                    rest[k - 1] = rest[other];
+                    rest[other] = swap;
+                }
+                for (unsigned k = 0; k < count; k++) {
+                    word[local][length[local]] = rest[k];
+                    valid[local][length[local]++] = 1;
+                }
+
+                /* Words after the sixteenth */
+                for (int k = random_range(1, 2); k > 0; k--) {
+                    unsigned target = kind == FOLLOW_WRONG_STREAM ? sector ^ 4 : sector;
+
+                    word[local][length[local]] = sector_track(target, seed, config, hard_max);
+                    valid[local][length[local]++] = kind != FOLLOW_IDLE;
+                }
+            }
+
+            /* Merge the sectors in random order, each in its own order */
+            for (unsigned local = 0; local < 4; local++) {
+                for (unsigned k = 0; k < length[local]; k++)
+                    token[tokens++] = (int)local;
+            }
+            while (tokens < TTF_EVENT_PERIOD)
+                token[tokens++] = -1;
+            for (unsigned k = TTF_EVENT_PERIOD; k > 1; k--) {
+                unsigned other = (unsigned)random_range(0, (int)k - 1);
+                int swap = token[k - 1];
+                token[k - 1] = token[other];
+                token[other] = swap;
+            }
+
+            for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
+                int local = token[n];
+                uint64_t data;
+                int data_valid;
+
+                if (local < 0) {
+                    data = loose_track(spare, hard_max);
+                    data_valid = 0;
+                } else {
+                    data = word[local][next[local]];
+                    data_valid = valid[local][next[local]];
+                    next[local]++;
+                }
+                if (stream == 0) {
+                    cycles[n].a_valid = data_valid;
+                    cycles[n].a_data = data;
+                } else {
+                    cycles[n].b_valid = data_valid;
+                    cycles[n].b_data = data;
+                }
+            }
+        }
+        cycles[TTF_EVENT_PERIOD - 1].a_last = 1;
+        cycles[TTF_EVENT_PERIOD - 1].b_last = 1;
+
+        preview(stimulus, cycles, TTF_EVENT_PERIOD, &frame);
+        if (frame.flags != TTF_FRAME_GOOD)
+            fatal("sector_full: frame is not good");
+
+        /* Every seed's best triplet uses its sector's first track, and each overwrite alone changes its entry */
+        for (int depth = TTF_CONE_DEPTH_MIN; depth <= TTF_CONE_DEPTH_MAX && accepted; depth++) {
+            struct ttf_event_result result;
+            struct ttf_replay replay;
+            int kind[TTF_SECTORS];
+
+            ttf_event_list(&frame.event, config, depth, &result);
+            ttf_replay_event(&frame.event, &replay);
+            accepted = result.seeds == 6;
+            for (unsigned k = 0; k < TTF_SEEDS && accepted; k++) {
+                unsigned sector = result.seed[k].address >> 4;
+                uint64_t first = frame.event.track[sector][0];
+                struct ttf_tile_trace trace;
+                struct ttf_replay stray;
+                uint64_t list[TTF_SEEDS];
+                const struct ttf_triplet *best;
+
+                if (!result.seed[k].valid)
+                    continue;
+                ttf_tile(&result.seed[k], &replay, config, depth, &trace);
+                if (planned[sector] < 0 || result.list[k] == TTF_NULL_WORD || trace.best < 0) {
+                    accepted = 0;
+                    break;
+                }
+                best = &trace.triplet[trace.best];
+                accepted = trace.neighbour[best->i] == first || trace.neighbour[best->j] == first;
+
+                stray_write_replay(cycles, TTF_EVENT_PERIOD, &frame.event, (int)sector, &stray, kind);
+                if (kind[sector] != planned[sector])
+                    fatal("sector_full: sector %u is last overwritten by kind %d, planned %d", sector, kind[sector],
+                          planned[sector]);
+                stray_write_list(&frame.event, &stray, config, depth, list);
+                accepted = accepted && list[k] != result.list[k];
+            }
+        }
+        if (accepted) {
+            append_cycles(stimulus, cycles, TTF_EVENT_PERIOD);
+            for (unsigned sector = 0; sector < TTF_SECTORS; sector++) {
+                if (planned[sector] >= 0)
+                    shown[sector / 4][planned[sector]]++;
+            }
+            return;
+        }
+    }
+    fatal("sector_full: no frame found");
+}
+
+static void sector_full_case(const char *root, int depth)
+{
+    static const char *const kind_names[FOLLOW_KINDS] = {"dropped", "wrong-stream", "valid-low"};
+    struct stimulus stimulus;
+    struct ttf_config config = corners_config();
+    unsigned shown[2][FOLLOW_KINDS] = {{0}};
+
+    random_seed(8);
+    stimulus_start(&stimulus, "sector_full", 0);
+    stimulus_config(&stimulus, &config, 0);
+
+    add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
+    expect_flags(&stimulus, TTF_FRAME_RESYNC);
+    for (unsigned f = 0; f < SECTOR_FULL_FRAMES; f++) {
+        add_sector_full_frame(&stimulus, f, shown);
+        expect_flags(&stimulus, TTF_FRAME_GOOD);
+    }
+
+    write_case(&stimulus, root, depth);
+    for (unsigned stream = 0; stream < 2; stream++)
+        printf("%-9s   stream %c: %u, %u and %u full sectors end with %s, %s and %s words, each of which changes its "
+               "seed's entry if written to index 0\n", "", stream ? 'B' : 'A', shown[stream][0], shown[stream][1],
+               shown[stream][2], kind_names[0], kind_names[1], kind_names[2]);
+    stimulus_free(&stimulus);
+}
+
 /* TILE TEST */
 
 #define TILE_DEPTH 10
@@ -3616,6 +3895,7 @@ int main(int argc, char **argv)
     config_case(argv[2], (int)depth);
     resets_case(argv[2], (int)depth);
     handover_case(argv[2], (int)depth);
+    sector_full_case(argv[2], (int)depth);
     report_stuck_windows();
     tile_case(argv[2]);
     return 0;

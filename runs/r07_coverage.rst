@@ -70,17 +70,36 @@ counts. ``partial_valid_q`` only reloads a hold on idle cycles, and a
 wrong kind-0 store write is corrected in the next cycle, before the entry
 is read.
 
-Seed 4 leaves one real gap: ``write_a_q`` stuck at 1 lets a dropped
+Seed 4 left one real gap: ``write_a_q`` stuck at 1 lets a dropped
 track, or a word sent with ``valid`` low, in a full stream-A sector
-overwrite index 0 of that sector. No case fills an A sector where index 0
-is then part of a best triplet. Its test (a full A sector whose first
-track is in the best triplet, followed by more tracks for that sector)
-is not written yet. Seed 4's other survivors are ``scan_mode`` stuck at 0
-on a clock gate's test pin (seen only in test mode), a tile's
-``working_present_q`` stuck at 1 (with no seed the word is null anyway),
-a spine reset release, and three that were not analysed: the collection
-``entry_q`` increment, the enumerator's ``busy_q`` and the status snapshot
-hold.
+overwrite index 0 of that sector. The other cases send zero words while
+``valid`` is low, and a zero word names sector 0. The bench run
+``sector_full`` (added after r07) fills three sectors of each stream with
+a seed whose best triplet uses the sector's first track, and follows each
+with tracks beyond the sixteenth, wrong-stream tracks or words with
+``valid`` low. It passes on the RTL and fails 24 of 24 frames on a local
+copy with ``write_a_q`` stuck at 1 (18 of 24 with the fault in one sector
+only). ``signoff run --only mutants --seed 4`` before and after adding the
+run::
+
+  before   all 26 of 30
+  after    all 27 of 30, mutant 12 caught, "test=corners,case=sector_full"
+
+Seed 4's other survivors are ``scan_mode`` stuck at 0 on a clock gate's
+test pin (seen only in test mode), a tile's ``working_present_q`` stuck
+at 1 (with no seed the word is null anyway), and a spine reset release.
+Three more were analysed after r07 and change no port value that the
+specification fixes:
+
+- the collection chain's ``entry_q`` count with bit 3 of the increment
+  inverted runs 1, 10, 3, 12, 5, 14, 7, 0, 9, 2, 11 and reaches 11 after
+  exactly ten steps, as the plain count does, and is read nowhere else;
+- the enumerator's ``else if (busy_q)`` held true can only clear
+  ``busy_q``, which is then already low;
+- the status snapshot's load held true gives a ring capture a newer
+  snapshot. The specification bounds only the age of the status, so no
+  test can tell the two apart in simulation; a word read while it
+  changes is a crossing fault, which the RTL bench cannot show.
 
 The whole bench (``signoff --only bench`` at the top, 15 items) took
 134 s, against 121 s before; the runs themselves take about 8 s, the rest
