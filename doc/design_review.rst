@@ -102,9 +102,10 @@ Findings
      - The tile outline leaves no room for the tree and repair; 60 x 97 um
        ends at 66 to 75%.
      - serious
-     - Outline from the scan-flop area times 1.16 to 1.33, over 0.62.
+     - Outline from the scan-flop area times 1.16 to 1.33, over 0.62;
+       the routed tile grew by 1.10, so the flow uses 1.11.
      - Utilization check on the placed tile (CI) and the routed tile
-       (r08: 55.0%).
+       (r08: 55.0% at 1.25; r09: 62.1% at 1.11).
    * - 11
      - The sector was taken from a field that the track word lacks, so
        stream-B tracks read as sector 0 and are dropped.

@@ -237,13 +237,12 @@ Floorplan and clocking
 Tile
 ~~~~
 
-The tile outline is its synthesized area with scan flops, times 1.16 to
-1.33 for the clock tree and repair, over the 62% utilization target, at
-an aspect ratio of 1:1.6 (wide by tall). From the planned 3,550 um^2
-with scan flops this gives 6,640 to 7,610 um^2, or about 65 x 104 um at
-the middle of the range. The outline is set from the synthesis with the
-growth factor 1.25: 3,685 um^2 with scan flops at n = 10 gives a core of
-7,447 um^2 and, with a 1.08 um core margin, a die of 69.93 x 112.05 um.
+The tile outline is its synthesized area with scan flops, times a growth
+factor for the clock tree and repair, over the 62% utilization target, at
+an aspect ratio of 1:1.6 (wide by tall). The review planned 1.16 to 1.33.
+The routed tile grew by 1.10 (r05), so the factor is 1.11: 3,685 um^2
+with scan flops at n = 10 gives a core of 6,600.5 um^2 and, with a
+1.08 um core margin, a die of 65.99 x 105.57 um (r09).
 Placement is held to 58% so that the tree, hold buffers and routing
 repair have about four points on the way to 62%.
 
@@ -328,12 +327,13 @@ Every flop but the synchronizers is a scan flop, and chains never mix
 ``clk`` and ``ring_clk``. Each tile has four chains of 993 flops, stitched
 by location: the flops are dealt into four vertical strips, and each
 chain climbs one half of its strip and comes back down the other, so
-that both ends are at the spine edge. The top stitches its own flops in
-one loop, east along the north side of the spine and back west along the
-south side, and deals its 1,592 ``clk`` flops in turn to chains 0 to 3.
-Chain c passes chain c of every tile in spine order (``u_tile_10``, 8, 6,
-4, 2, 0 in the north row from west to east, then 1, 3, 5, 7, 9, 11 in the
-south row from east to west), so each of chains 0 to 3 holds 13,508
+that both ends are at the spine edge. The top RTL joins chain c of the
+tiles in spine order, from ``scan_in[c]`` through ``u_tile_10``, 8, 6, 4, 2,
+0 in the north row from west to east, then 1, 3, 5, 7, 9, 11 in the south
+row from east to west. The flow stitches the top's 1,592 ``clk`` flops
+after ``u_tile_11``, in one loop east along the north side of the spine
+and back west along the south side, dealt in turn to chains 0 to 3, and
+ends each chain on ``scan_out[c]``. Each of chains 0 to 3 holds 13,508
 flops. Chain 4 holds the 473 ``ring_clk`` flops. Clock gates are ASAP7 ICG cells behind
 ``ttf_clock_gate``, with the test enable on ``scan_mode``. ``scan_en`` and
 ``scan_mode`` are not registered at the pins, since a scan register there
@@ -342,9 +342,19 @@ would break shift.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 41515dc, whose RTL is that of commit 9fed1b0. The first pass of both levels through
-routing and sign-off (r05 to r08) called for no RTL change: its misses
-lie in the flow, the constraints and the layout. Coverage from all bench
+The RTL is frozen at commit 41515dc, whose RTL is that of commit
+9fed1b0. The tile's first pass through routing and sign-off (r05 to r08)
+called for no RTL change, and the top's called for one, listed below. Coverage from all bench
 runs together is 100% of lines and branches at both levels, with no
 exclusion (r07). From here on, every RTL change names its reason, a
 report, a review finding or a failing test, in its commit and in runs/.
+
+The changes since the freeze:
+
+=========  ====================================================================
+commit     change and reason
+=========  ====================================================================
+880d5ab    ``ttf_top`` joins the tiles' scan chains in spine order. Equivalence
+           at the top failed on the 48 tile ``scan_in`` pins, which the RTL
+           tied low and the flow joined into the chains (r06).
+=========  ====================================================================

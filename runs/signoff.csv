@@ -2,15 +2,15 @@ name,figure,value
 ttf_tile,bench_event_interval_cycles,64
 ttf_tile,bench_latency_cycles,158
 ttf_tile,bench_latency_spread_cycles,0
-ttf_tile,cell_area_um2,4062.54
-ttf_tile,core_area_um2,7447.25
-ttf_tile,die_area_um2,7835.66
+ttf_tile,cell_area_um2,4064.99
+ttf_tile,core_area_um2,6600.45
+ttf_tile,die_area_um2,6966.35
 ttf_tile,excepted_endpoints,0
 ttf_tile,exceptions,2
-ttf_tile,hold_slack_ns,0.012849
+ttf_tile,hold_slack_ns,0.010751
 ttf_tile,period_ns,0.941
-ttf_tile,power_mw,7.8302
-ttf_tile,setup_slack_ns,0.027843
+ttf_tile,power_mw,7.83794
+ttf_tile,setup_slack_ns,0.020785
 ttf_tile,synth_cells,26123
 ttf_tile,timed_endpoints,16096
-ttf_tile,wire_length_um,140370
+ttf_tile,wire_length_um,143851

@@ -26,4 +26,5 @@ r06  ttf_top   global route, r06b    0 (+37.3)  0         +10.0  7,102          
 r06  ttf_top   global route, r06d    0 (+2.1)   0         -32.3  0                                  r06_top_clock_route.rst
 r07  both      bench, coverage                                                                      r07_coverage.rst
 r08  both      own scripts                                                                          r08_own_checks.rst
+r09  ttf_tile  routed, growth 1.11   0 (+20.8)  0         +10.8  0         0    4,065 um^2 cells    r09_tile_growth.rst
 ===  ========  ====================  =========  ========  =====  ========  ===  ==================  =======================

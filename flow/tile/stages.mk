@@ -1,8 +1,9 @@
 # FLOORPLAN
-# The core is the cell area with scan flops, grown by 1.25 for the clock tree and repair (the middle of the
-# 1.16 to 1.33 allowed), over the 62% target. Pins sit three M3 tracks apart, on M3 and M5 in turn.
+# The core is the cell area with scan flops, grown by 1.11 for the clock tree and repair, over the 62% target.
+# The tree and repair added 10% in the routed tile (r05), so the 1.25 first assumed ended at 55%.
+# Pins sit three M3 tracks apart, on M3 and M5 in turn.
 export TILE_UTILIZATION = 0.62
-export TILE_GROWTH = 1.25
+export TILE_GROWTH = 1.11
 export TILE_ASPECT = 1.6
 export TILE_CORE_MARGIN = 1.08
 export TILE_PIN_LAYERS = M3 M5
