@@ -262,8 +262,8 @@ The die is 2:1. Two mirrored rows of six tiles lie along a horizontal
 spine: the upper row R0 with its pins on its bottom edge, the lower row
 MX, so every tile faces the spine. With 4 um channels, a spine of about
 26 um, a 48 um west strip for the SRAMs and an east strip for the
-arbiter and the tau registers, the 69.93 x 112.05 um tile gives a die of
-504.9 x 252.45 um.
+arbiter and the tau registers, the 65.99 x 105.57 um tile gives a die of
+481.14 x 240.57 um, with a 48.05 um west strip and a 27.27 um spine.
 
 Tile k takes seed rank k. Rank 0 sits at the east end, next to the
 arbiter and the tau registers: tile k is in column 5 - k/2 counted from
@@ -293,8 +293,12 @@ trunk along the spine to the twelve tile clock pins. The spine and
 collection registers that face a tile hang on taps delayed by that
 tile's measured insertion delay, so that registers on both sides of a
 tile pin are within 20 ps. The SRAM clock pins are on the register tree.
-``ring_clk`` has a small tree in the north-west corner for the ring, its
-shadow and the ring side of the handshakes.
+``ring_clk`` has a tree of its own for the ring, its shadow and the ring
+side of the handshakes. The ring's registers are placed freely, along the
+configuration copies that take the shadow, and its two clock gates are
+cloned by region as the core's are (r10). Placed in the north-west
+corner, the ring brought 242 wide nets into the west end of the spine,
+whose global route then detoured round the tiles.
 
 The trunk is built by script before the tree builder runs
 (flow/top/cts.tcl). It runs along the spine axis from the clk pin to the
@@ -305,8 +309,8 @@ the east strip), and each group, each clock gate and each 2 x 2 block of
 SRAMs gets a tap on the trunk. A clock gate whose registers lie in
 several groups is cloned, one copy a group, with the same enables. The
 tree builder then builds only below the taps. Every tap is brought to
-the latest of the tile pins plus the tile's insertion delay (188 ps at
-SS, 113 ps at FF from the tile's views) by BUFx2 delay buffers, the
+the latest of the tile pins plus the tile's insertion delay (189 ps at
+SS, 114 ps at FF from the tile's views) by BUFx2 delay buffers, the
 count chosen for the least error at the worse corner, because a tile's
 insertion and a chain of buffers do not scale alike from SS to FF.
 

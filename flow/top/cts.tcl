@@ -45,10 +45,12 @@ proc region {x} {
 
 # GATE CLONES
 # A clock gate whose registers lie in several regions is cloned, one copy a region, with the same enables.
-# A single gated tree across the spine spread its registers over 240 ps.
+# A single gated tree across the spine spread its registers over 240 ps. The ring's two gates are cloned too:
+# their registers follow the configuration copies along the spine, and one tree each, 216 um wide, missed hold
+# by 217 ps at global route.
 set clones 0
 foreach gate [$block getInsts] {
-  if {![is_clock_gate $gate] || [clock_domain [$gate findITerm CLK]] ne "clk"} continue
+  if {![is_clock_gate $gate] || [clock_domain [$gate findITerm CLK]] ni {clk ring_clk}} continue
   set parts {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue

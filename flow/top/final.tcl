@@ -1,6 +1,6 @@
 source flow/common/tile.tcl
 source flow/top/corners.tcl
-open_top $build/8_route.odb
+open_top $build/8_eco.odb
 set block [ord::get_db_block]
 
 # FILLER

@@ -30,8 +30,6 @@ if {$antenna_rules} {
 # DETAILED ROUTE
 detailed_route \
   -output_drc $build/reports/8_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 \
   -droute_end_iter $::env(TOP_DETAILED_ITERATIONS) \
   -verbose 1

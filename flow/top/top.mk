@@ -30,7 +30,7 @@ TOP_ORFS_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/ttf_top/base
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-picture tile-abstract signoff-early-top top-folders \
   check-floorplan-top check-faults-top top-scan top-cts top-groute top-route top-final top-final-database \
-  top-gds top-report top-route-picture
+  top-gds top-report top-route-picture top-eco
 
 top-folders:
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TILE_VIEWS)
@@ -99,15 +99,28 @@ top-route: top-groute
 	  env $(TOP_LAYERS) TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
+# ECO
+# Timing is repaired once more on extracted parasitics, and only the nets that the repair touched are routed
+# again.
+TOP_ECO_HOLD_MARGIN ?= 5
+
+top-eco: top-route
+	$(TOP_STAGE) $(TOP_BUILD)/stamps/eco.stamp -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.rpt \
+	  -o $(TOP_BUILD)/reports/8_eco_drc.rpt \
+	  $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
+
 # FINAL DATABASE, GDS AND REPORTS
 TILE_GDS ?= build/ttf_tile/final.gds
 TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
 
 top-final: top-gds top-report top-route-picture
 
-top-final-database: top-route
+top-final-database: top-eco
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/final.stamp $(foreach file,$(TOP_FINAL),-o $(file)) \
-	  $(TOP_BUILD)/8_route.odb flow/top/final.tcl flow/top/corners.tcl flow/common/tile.tcl $(TOP_CORNER_VIEWS) -- \
+	  $(TOP_BUILD)/8_eco.odb flow/top/final.tcl flow/top/corners.tcl flow/common/tile.tcl $(TOP_CORNER_VIEWS) -- \
 	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
 
 # The tile's GDS is an input only once it exists, and the merge fails without it unless TOP_GDS_WITHOUT_TILE=1.
@@ -121,7 +134,7 @@ TOP_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/rep
 top-report: top-final-database
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/report.stamp $(foreach file,$(TOP_REPORTS),-o $(file)) \
 	  -o $(TOP_BUILD)/reports/final_physical.rpt \
-	  $(TOP_FINAL) $(TOP_BUILD)/reports/8_route_drc.rpt flow/top/report.tcl flow/top/physical.tcl \
+	  $(TOP_FINAL) $(TOP_BUILD)/reports/8_eco_drc.rpt flow/top/report.tcl flow/top/physical.tcl \
 	  $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
 	  sh -c "for mode in func shift; do for corner in SS FF; do \
 	    env REPORT_MODE=\$$mode REPORT_CORNER=\$$corner $(TOP_OPENROAD) \
