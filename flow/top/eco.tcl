@@ -19,12 +19,17 @@ set before "before ECO\n[slack_summary {slow fast}]"
 puts $before
 
 # REPAIR
-# Every cell that exists now is locked, so that legalizing moves only the cells that the repair adds or resizes.
+# Extracted wires left slew misses on long high-fanout nets that the global-route estimate did not show,
+# so the electrical repair runs first. Every cell that exists now is locked, so that legalizing moves only the
+# cells that the repair adds or resizes.
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)

@@ -1,6 +1,6 @@
 source flow/common/tile.tcl
 source flow/top/corners.tcl
-open_top $build/8_eco.odb
+open_top $::env(TOP_ROUTED).odb
 set block [ord::get_db_block]
 
 # FILLER

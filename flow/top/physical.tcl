@@ -42,7 +42,7 @@ set spine [ord::dbu_to_microns [expr {$north - [lindex [dict get $rows $south] 0
 append text [format "spine between the rows %.2f um\n" $spine]
 
 # ROUTER DRC
-set drc_report $build/reports/8_eco_drc.rpt
+set drc_report $build/reports/[file tail $::env(TOP_ROUTED)]_drc.rpt
 if {![file exists $drc_report]} {
   error "no router DRC report $drc_report"
 }

@@ -101,8 +101,11 @@ top-route: top-groute
 
 # ECO
 # Timing is repaired once more on extracted parasitics, and only the nets that the repair touched are routed
-# again.
+# again. TOP_ECO=0 takes the routed database as it is.
+TOP_ECO ?= 1
 TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ROUTED_STAGE := $(if $(filter 1,$(TOP_ECO)),8_eco,8_route)
+TOP_ROUTED := $(TOP_BUILD)/$(TOP_ROUTED_STAGE)
 
 top-eco: top-route
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/eco.stamp -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.rpt \
@@ -118,10 +121,10 @@ TOP_FINAL := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v 
 
 top-final: top-gds top-report top-route-picture
 
-top-final-database: top-eco
+top-final-database: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/final.stamp $(foreach file,$(TOP_FINAL),-o $(file)) \
-	  $(TOP_BUILD)/8_eco.odb flow/top/final.tcl flow/top/corners.tcl flow/common/tile.tcl $(TOP_CORNER_VIEWS) -- \
-	  env $(TOP_LAYERS) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
+	  $(TOP_ROUTED).odb flow/top/final.tcl flow/top/corners.tcl flow/common/tile.tcl $(TOP_CORNER_VIEWS) -- \
+	  env $(TOP_LAYERS) TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/final.log flow/top/final.tcl
 
 # The tile's GDS is an input only once it exists, and the merge fails without it unless TOP_GDS_WITHOUT_TILE=1.
 top-gds: top-final-database
@@ -134,12 +137,12 @@ TOP_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_BUILD)/rep
 top-report: top-final-database
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/report.stamp $(foreach file,$(TOP_REPORTS),-o $(file)) \
 	  -o $(TOP_BUILD)/reports/final_physical.rpt \
-	  $(TOP_FINAL) $(TOP_BUILD)/reports/8_eco_drc.rpt flow/top/report.tcl flow/top/physical.tcl \
+	  $(TOP_FINAL) $(TOP_BUILD)/reports/$(TOP_ROUTED_STAGE)_drc.rpt flow/top/report.tcl flow/top/physical.tcl \
 	  $(TOP_CLOCK_SCRIPTS) $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
 	  sh -c "for mode in func shift; do for corner in SS FF; do \
 	    env REPORT_MODE=\$$mode REPORT_CORNER=\$$corner $(TOP_OPENROAD) \
 	      -log $(TOP_BUILD)/logs/report_\$${mode}_\$$corner.log flow/top/report.tcl || exit 1; \
-	  done; done; $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/physical.log flow/top/physical.tcl"
+	  done; done; env TOP_ROUTED=$(TOP_ROUTED) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/physical.log flow/top/physical.tcl"
 
 top-route-picture: top-gds
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/route_picture.stamp -o $(TOP_BUILD)/ttf_top_routed.png \
