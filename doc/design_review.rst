@@ -46,9 +46,9 @@ Findings
      - serious
      - Clocks, raw resets, ``scan_en`` and ``scan_mode`` are not registered
        and go out on buffer trees.
-     - ``shift`` mode timing at both levels (the tile's whole ``signoff``
-       run, r05); scan shift simulation of the routed tile and of the top
-       after its clock tree, every chain (r08).
+     - ``shift`` mode timing at both levels (whole ``signoff`` runs, r09
+       and r10, shift met); scan shift simulation of the routed tile and
+       the routed top, every chain (r10).
    * - 4
      - An early or one-sided ``last`` is not caught; replays overlap, or two
        events merge in one slot.
@@ -86,10 +86,10 @@ Findings
      - serious
      - The top's own trunk to the tile clock pins, with the spine registers
        on taps delayed by each tile's measured insertion.
-     - Tile pins against their facing registers at the top's clock tree
-       stage (r06: within 3 to 29 ps at SS, six tiles over 20 ps, open);
-       flat timing across the hierarchy at SS and FF once the top is
-       routed (open).
+     - Tile pins against their facing registers on the routed top (r10:
+       2.5 to 44.4 ps at SS, seven tiles over 20 ps, open); flat timing
+       across the hierarchy at SS and FF (r10: hold -1.7 ps at FF behind
+       ``u_tile_9``, open).
    * - 9
      - One feed point per 50 um bump gives 1.7 to 2.0% drop, over the top's
        1.5% share.
@@ -97,7 +97,7 @@ Findings
      - Each bump is modelled as points along the M9 straps under its pad,
        with a bump over each SRAM block.
      - ``signoff`` ir at both levels and the IR sum script (r08); the tile
-       drops 0.28% (r05), the top is not routed yet (open).
+       drops 0.36% (r09), the top 5.27% VDD and 9.35% VSS (r10, open).
    * - 10
      - The tile outline leaves no room for the tree and repair; 60 x 97 um
        ends at 66 to 75%.

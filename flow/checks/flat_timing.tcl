@@ -40,8 +40,8 @@ foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
 }
 
-# A driver without parasitics is judged unless it is an input port that drives nothing, such as the ignored
-# bits [63:54] of the track words.
+# A driver without parasitics is judged unless it drives nothing: an input port such as the ignored bits
+# [63:54] of the track words, or the open output of one of the tile tree's dummy loads (clkload).
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -54,8 +54,15 @@ set unloaded 0
 foreach name $names {
   set name [string trim $name]
   if {$name eq ""} continue
-  set net [get_nets -quiet $name]
-  if {[get_ports -quiet $name] ne "" && $net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+    set open [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0}]
+  } else {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set open [expr {$pin ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1)}]
+  }
+  if {$open} {
     incr unloaded
   } else {
     lappend unannotated $name
@@ -65,7 +72,7 @@ if {[llength $unannotated] + $unloaded != $count} {
   finish FAIL "the parasitic annotation report lists [expr {[llength $unannotated] + $unloaded}] of $count drivers"
 }
 if {$unloaded} {
-  puts "NOTE $unloaded input ports drive nothing and have no parasitics"
+  puts "NOTE $unloaded drivers drive nothing and have no parasitics"
 }
 
 # CONSTRAINTS

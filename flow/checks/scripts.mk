@@ -144,7 +144,7 @@ check-faults-scripts: $(FLAT_INPUTS)
 	  flow/checks/xprop.sh $(FAULT_WORK)/xprop/rtl $(XPROP_CASE)
 	$(FAULT_CHECK) "func SS: setup WNS -" flat-timing-tight-period -- \
 	  $(call flat_timing,func,SS,tests/faults/flat_tight_period.sdc)
-	$(FAULT_CHECK) "at most 40.0%" utilization-limit -- env CHECK_DATABASE=$(TILE_FINAL_DB) CHECK_LIMIT=0.40 \
+	$(FAULT_CHECK) "target 40.0%" utilization-limit -- env CHECK_DATABASE=$(TILE_FINAL_DB) CHECK_LIMIT=0.40 \
 	  $(OWN_OPENROAD) flow/checks/utilization.tcl
 	$(call break_database,$(TOP_FINAL_DB),tile_moved)
 	$(FAULT_CHECK) "between u_tile_2 and u_tile_0" tile-moved -- env CHECK_DATABASE=$(FAULT_WORK)/tile_moved.odb \

@@ -27,7 +27,10 @@ if {$cells == 0 || $core_area == 0} {
   finish FAIL "$database has $cells cells and a core of $core_area dbu2"
 }
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+# The target is met when the figure rounds to it: 62% holds from 61.5% up to 62.5%. Under it the twelve copies
+# cost die area, over it the tree and repair lose their room.
 set figure [expr {100.0 * $cell_area / $core_area}]
-set text [format "%.1f%% (%.1f of %.1f um2 core, %d cells), at most %.1f%%" $figure \
-  [expr {$cell_area / $micron / $micron}] [expr {$core_area / $micron / $micron}] $cells [expr {100.0 * $limit}]]
-finish [expr {$figure <= 100.0 * $limit ? "PASS" : "FAIL"}] $text
+set target [expr {100.0 * $limit}]
+set text [format "%.1f%% (%.1f of %.1f um2 core, %d cells), target %.1f%% +/- 0.5" $figure \
+  [expr {$cell_area / $micron / $micron}] [expr {$core_area / $micron / $micron}] $cells $target]
+finish [expr {abs($figure - $target) <= 0.5 ? "PASS" : "FAIL"}] $text
