@@ -186,3 +186,20 @@ buffers sit (11,382 instances, 90th percentile 0.69%). VSS exceeds it at
 bump script gives VSS 36 bumps against 50 for VDD on this die, and the
 grid between the SRAM columns is not strapped like the rest. Neither
 was changed in this run.
+
+The whole run was then repeated with those feed points (``signoff run
+signoff/ttf_top.toml -j 8 --record``, 40 minutes, drc 2,256 s)::
+
+  SIGNOFF FAIL ttf_top (not signed off): 26 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  fail drop/VDD: 5.2711 % (at most 1.5), 36.9 mV at clock_tap_sram_north_delay_16 (16.713, 221.13)
+  fail drop/VSS: 9.3539 % (at most 1.5), 65.5 mV at clock_tap_sram_north_delay_15 (16.713, 220.86)
+
+Slack and slew are as above. The IR sum script on the two whole runs::
+
+  FAIL ir drop: VDD 0.34 + 5.27 = 5.62%, VSS 0.36 + 9.35 = 9.71%, over the 2.0% limit on VDD, VSS
+
+Not run: the ECO to its end, flat timing after it, and the top at 8
+threads on the tile at 8 threads (``make signoff`` as committed). The bad
+input of flat timing (a tight period) no longer tells the check's failure
+apart from the design's own setup miss, and the new branch for drivers
+that drive nothing has no bad input of its own.
