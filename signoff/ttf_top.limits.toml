@@ -74,3 +74,8 @@ max = 160
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: twelve tiles at 62% utilization, 4 um channels, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 116200
