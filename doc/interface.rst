@@ -57,7 +57,7 @@ bits       field    format
 [38:27]    eta      signed, 2 pi/4096 per LSB
 [48:39]    z0       signed, 1 LSB
 [49]       charge   0 for +1, 1 for -1
-[53:50]    quality  unsigned, carried but not used
+[53:50]    quality  unsigned, stored but not used
 [63:54]    zero     ignored on input
 =========  =======  =============================================
 
@@ -287,11 +287,11 @@ port                dir  width  meaning
 ``tile_index``      in   4      the seed rank this tile takes, 0 to 11, tied by the top
 ``seed_valid``      in   2      lane k carries a seed this cycle
 ``seed_rank``       in   8      {rank of lane 1, rank of lane 0}, 4 bits each
-``seed_data``       in   128    {lane 1, lane 0}; each lane {3'b0, address[6:0], track[53:0]}
+``seed_data``       in   128    {lane 1, lane 0}; each lane {3'b0, address[6:0], 4'b0, track[49:0]}
 ``replay_valid``    in   2      {lane B, lane A} track valid
 ``replay_first``    in   1      first pair of an event's replay
 ``replay_last``     in   1      last pair of an event's replay
-``replay_data``     in   128    {lane B track word, lane A track word}
+``replay_data``     in   128    {lane B, lane A}; each lane {14'b0, track[49:0]}
 ``cfg_cone_r2``     in   18     event's cone radius squared
 ``cfg_annulus_r2``  in   18     event's annulus radius squared
 ``cfg_dz_max``      in   10     event's z window
@@ -306,6 +306,21 @@ port                dir  width  meaning
 ``scan_in``         in   4      scan chain inputs
 ``scan_out``        out  4      scan chain outputs
 ==================  ===  =====  ============================================================
+
+Here track[49:0] is bits [49:0] of the track word (pT, phi, eta, z0 and
+charge), which is all that the tile reads of a track. The top ties the
+quality and zero fields of the seed and replay words low at every tile,
+as it ties ``tile_index`` to the tile's rank, so each such pin costs a
+tie cell and no spine register or wire. The spine carries 57 bits a seed
+lane and 50 bits a replay lane, while the event buffer keeps whole
+64-bit track words.
+
+================  ==============================================
+tile pin          bits tied low by the top
+================  ==============================================
+``seed_data``     [127:125], [117:114], [63:61], [53:50]
+``replay_data``   [127:114], [63:50]
+================  ==============================================
 
 Seed bus
 ~~~~~~~~

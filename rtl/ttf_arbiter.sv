@@ -5,7 +5,7 @@ module ttf_arbiter (
   input  logic              scan_mode,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0][61:0] seeds,
+  input  logic [11:0][57:0] seeds,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              seeds_ready,
   input  logic              seeds_tag,

@@ -21,7 +21,7 @@ module ttf_replay (
   output logic [1:0]       replay_valid,
   output logic             replay_first,
   output logic             replay_last,
-  output logic [127:0]     replay_data,
+  output logic [1:0][49:0] replay_data,   // {charge, z0, eta, phi, pT} by lane
   output logic [173:0]     replay_config
 );
 
@@ -128,8 +128,12 @@ module ttf_replay (
   logic        data_first_q;
   logic        data_last_q;
   logic [1:0]  data_sector_q;
-  logic [63:0] lane_a;
-  logic [63:0] lane_b;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] word_a;
+  logic [63:0] word_b;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [49:0] lane_a;
+  logic [49:0] lane_b;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -149,16 +153,20 @@ module ttf_replay (
     data_sector_q <= command_sector_q;
   end
 
-  // An empty slot goes out as zero, so stale words of an older event never leave the buffer
-  assign lane_a = data_a_q ? read_data[{1'b0, data_sector_q}] : 64'd0;
-  assign lane_b = data_b_q ? read_data[{1'b1, data_sector_q}] : 64'd0;
+  assign word_a = read_data[{1'b0, data_sector_q}];
+  assign word_b = read_data[{1'b1, data_sector_q}];
+
+  // An empty slot goes out as zero, so stale words of an older event never leave the buffer.
+  // Quality and the zero field stay behind, since no tile reads them.
+  assign lane_a = data_a_q ? word_a[49:0] : 50'd0;
+  assign lane_b = data_b_q ? word_b[49:0] : 50'd0;
 
   // SPINE MOUTH
-  logic [1:0]   replay_valid_q;
-  logic         replay_first_q;
-  logic         replay_last_q;
-  logic [127:0] replay_data_q;
-  logic [173:0] replay_config_q;
+  logic [1:0]       replay_valid_q;
+  logic             replay_first_q;
+  logic             replay_last_q;
+  logic [1:0][49:0] replay_data_q;
+  logic [173:0]     replay_config_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -4,10 +4,10 @@ module ttf_seed_bus (
   input  logic              reset_n,
   input  logic              scan_mode,
   input  logic              start,
-  input  logic [11:0][61:0] seeds,
+  input  logic [11:0][57:0] seeds,
   output logic [1:0]        seed_valid,
   output logic [7:0]        seed_rank,
-  output logic [127:0]      seed_data
+  output logic [1:0][56:0]  seed_data   // {address, charge, z0, eta, phi, pT} by lane
 );
 
   localparam logic [2:0] LAST_STEP = 3'd5;
@@ -32,16 +32,16 @@ module ttf_seed_bus (
   end
 
   // Lane k of step m carries rank 2m + k
-  logic [61:0] lane_0;
-  logic [61:0] lane_1;
+  logic [57:0] lane_0;
+  logic [57:0] lane_1;
 
   assign lane_0 = seeds[{step, 1'b0}];
   assign lane_1 = seeds[{step, 1'b1}];
 
   // MOUTH REGISTERS
-  logic [1:0]   seed_valid_q;
-  logic [7:0]   seed_rank_q;
-  logic [127:0] seed_data_q;
+  logic [1:0]       seed_valid_q;
+  logic [7:0]       seed_rank_q;
+  logic [1:0][56:0] seed_data_q;
 
   // Idle lanes carry rank 15, which no tile takes
   always_ff @(posedge clk) begin
@@ -49,7 +49,7 @@ module ttf_seed_bus (
       seed_valid_q <= 2'b00;
       seed_rank_q  <= 8'hff;
     end else if (sending) begin
-      seed_valid_q <= {lane_1[61], lane_0[61]};
+      seed_valid_q <= {lane_1[57], lane_0[57]};
       seed_rank_q  <= {step, 1'b1, step, 1'b0};
     end else begin
       seed_valid_q <= 2'b00;
@@ -67,7 +67,7 @@ module ttf_seed_bus (
   );
 
   always_ff @(posedge data_clk) begin
-    seed_data_q <= {3'd0, lane_1[60:0], 3'd0, lane_0[60:0]};
+    seed_data_q <= {lane_1[56:0], lane_0[56:0]};
   end
 
   assign seed_valid = seed_valid_q;

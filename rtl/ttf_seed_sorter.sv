@@ -6,8 +6,8 @@ module ttf_seed_sorter (
 
   input  logic              accept_a,
   input  logic              accept_b,
-  input  logic [53:0]       track_a,
-  input  logic [53:0]       track_b,
+  input  logic [49:0]       track_a,
+  input  logic [49:0]       track_b,
   input  logic [6:0]        address_a,
   input  logic [6:0]        address_b,
   input  logic [14:0]       seed_pt_min,
@@ -17,7 +17,7 @@ module ttf_seed_sorter (
 
   output logic              result_ready,
   output logic              result_tag,
-  output logic [11:0][61:0] result   // {valid, address, track} by rank
+  output logic [11:0][57:0] result   // {valid, address, charge, z0, eta, phi, pT} by rank
 );
 
   localparam int SEEDS = 12;
@@ -35,8 +35,8 @@ module ttf_seed_sorter (
 
   logic        first_valid_q;
   logic        second_valid_q;
-  logic [60:0] first_q;
-  logic [60:0] second_q;
+  logic [56:0] first_q;
+  logic [56:0] second_q;
   logic        last_pair_q;
   logic        good_pair_q;
   logic        pair_tag_q;
@@ -63,7 +63,7 @@ module ttf_seed_sorter (
 
   // INSERTION
   logic [SEEDS-1:0]       valid_q;
-  logic [SEEDS-1:0][60:0] entry_q;
+  logic [SEEDS-1:0][56:0] entry_q;
   logic                   fresh_q;   // the pair opens a new frame, so the array counts as empty
   logic [SEEDS-1:0]       held_valid;
   logic [SEEDS-1:0]       beats_first;
@@ -73,10 +73,10 @@ module ttf_seed_sorter (
   logic [SEEDS-1:0]       second_above_two;
   logic [SEEDS-1:0]       held_valid_one;
   logic [SEEDS-1:0]       held_valid_two;
-  logic [SEEDS-1:0][60:0] entry_one;
-  logic [SEEDS-1:0][60:0] entry_two;
+  logic [SEEDS-1:0][56:0] entry_one;
+  logic [SEEDS-1:0][56:0] entry_two;
   logic [SEEDS-1:0]       valid_next;
-  logic [SEEDS-1:0][60:0] entry_next;
+  logic [SEEDS-1:0][56:0] entry_next;
 
   // A new track goes below an entry of equal pT, which came earlier
   for (genvar i = 0; i < SEEDS; i++) begin : g_compare
@@ -97,8 +97,8 @@ module ttf_seed_sorter (
   assign second_above_two = {beats_second[SEEDS-3:0], 2'b00};
   assign held_valid_one   = {held_valid[SEEDS-2:0], 1'b0};
   assign held_valid_two   = {held_valid[SEEDS-3:0], 2'b00};
-  assign entry_one        = {entry_q[SEEDS-2:0], 61'd0};
-  assign entry_two        = {entry_q[SEEDS-3:0], 122'd0};
+  assign entry_one        = {entry_q[SEEDS-2:0], 57'd0};
+  assign entry_two        = {entry_q[SEEDS-3:0], 114'd0};
 
   // One-hot selects, so that each bit is a single and-or
   logic [SEEDS-1:0] take_held;
@@ -120,11 +120,11 @@ module ttf_seed_sorter (
                     | (take_two & held_valid_two);
 
   for (genvar i = 0; i < SEEDS; i++) begin : g_next
-    assign entry_next[i] = ({61{take_held[i]}} & entry_q[i])
-                         | ({61{take_first[i]}} & first_q)
-                         | ({61{take_one[i]}} & entry_one[i])
-                         | ({61{take_second[i]}} & second_q)
-                         | ({61{take_two[i]}} & entry_two[i]);
+    assign entry_next[i] = ({57{take_held[i]}} & entry_q[i])
+                         | ({57{take_first[i]}} & first_q)
+                         | ({57{take_one[i]}} & entry_one[i])
+                         | ({57{take_second[i]}} & second_q)
+                         | ({57{take_two[i]}} & entry_two[i]);
   end
 
   logic load_result_q;
@@ -154,7 +154,7 @@ module ttf_seed_sorter (
   // Loaded in the cycle after the last insertion, while the next frame starts in the array.
   logic                   result_clk;
   logic [SEEDS-1:0]       result_valid_q;
-  logic [SEEDS-1:0][60:0] result_entry_q;
+  logic [SEEDS-1:0][56:0] result_entry_q;
   logic                   result_tag_q;
 
   ttf_clock_gate u_result_gate (

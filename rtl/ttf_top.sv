@@ -144,7 +144,7 @@ module ttf_top (
   logic [14:0]       seed_pt_min;
   logic              result_ready;
   logic              result_tag;
-  logic [11:0][61:0] result;
+  logic [11:0][57:0] result;
 
   ttf_seed_sorter u_sorter (
     .clk            (clk),
@@ -152,8 +152,8 @@ module ttf_top (
     .scan_mode      (scan_mode),
     .accept_a       (accept_a),
     .accept_b       (accept_b),
-    .track_a        (track_a),
-    .track_b        (track_b),
+    .track_a        (track_a[49:0]),
+    .track_b        (track_b[49:0]),
     .address_a      (address_a),
     .address_b      (address_b),
     .seed_pt_min    (seed_pt_min),
@@ -166,13 +166,13 @@ module ttf_top (
   );
 
   // REPLAY
-  logic         replay_tag;
-  logic [173:0] event_config;
-  logic [1:0]   mouth_replay_valid;
-  logic         mouth_replay_first;
-  logic         mouth_replay_last;
-  logic [127:0] mouth_replay_data;
-  logic [173:0] mouth_config;
+  logic             replay_tag;
+  logic [173:0]     event_config;
+  logic [1:0]       mouth_replay_valid;
+  logic             mouth_replay_first;
+  logic             mouth_replay_last;
+  logic [1:0][49:0] mouth_replay_data;
+  logic [173:0]     mouth_config;
 
   ttf_replay u_replay (
     .clk           (clk),
@@ -197,9 +197,9 @@ module ttf_top (
   );
 
   // SEED BUS
-  logic [1:0]   mouth_seed_valid;
-  logic [7:0]   mouth_seed_rank;
-  logic [127:0] mouth_seed_data;
+  logic [1:0]       mouth_seed_valid;
+  logic [7:0]       mouth_seed_rank;
+  logic [1:0][56:0] mouth_seed_data;
 
   ttf_seed_bus u_seed_bus (
     .clk        (clk),
@@ -219,7 +219,7 @@ module ttf_top (
   logic         mouth_reset_n;
   logic         centre_reset_n;
   logic [3:0]   centre_control;
-  logic [301:0] centre_data;
+  logic [273:0] centre_data;
 
   always_ff @(posedge clk) begin
     mouth_reset_n <= core_reset_n;
@@ -227,7 +227,7 @@ module ttf_top (
 
   ttf_spine_stage #(
     .CONTROL_WIDTH (4),
-    .DATA_WIDTH    (302)
+    .DATA_WIDTH    (274)
   ) u_spine_centre (
     .clk         (clk),
     .reset_n_in  (mouth_reset_n),
@@ -239,19 +239,19 @@ module ttf_top (
   );
 
   // HALF STAGES
-  logic         west_reset_n;
-  logic [1:0]   west_seed_valid;
-  logic [7:0]   west_seed_rank;
-  logic [127:0] west_seed_data;
-  logic [1:0]   west_replay_valid;
-  logic         west_replay_first;
-  logic         west_replay_last;
-  logic [127:0] west_replay_data;
-  logic [173:0] west_config;
+  logic             west_reset_n;
+  logic [1:0]       west_seed_valid;
+  logic [7:0]       west_seed_rank;
+  logic [1:0][56:0] west_seed_data;
+  logic [1:0]       west_replay_valid;
+  logic             west_replay_first;
+  logic             west_replay_last;
+  logic [1:0][49:0] west_replay_data;
+  logic [173:0]     west_config;
 
   ttf_spine_stage #(
     .CONTROL_WIDTH (6),
-    .DATA_WIDTH    (438)
+    .DATA_WIDTH    (396)
   ) u_spine_west (
     .clk         (clk),
     .reset_n_in  (centre_reset_n),
@@ -262,19 +262,19 @@ module ttf_top (
     .data_out    ({west_seed_rank, west_seed_data, west_config, west_replay_data})
   );
 
-  logic         east_reset_n;
-  logic [1:0]   east_seed_valid;
-  logic [7:0]   east_seed_rank;
-  logic [127:0] east_seed_data;
-  logic [1:0]   east_replay_valid;
-  logic         east_replay_first;
-  logic         east_replay_last;
-  logic [127:0] east_replay_data;
-  logic [173:0] east_config;
+  logic             east_reset_n;
+  logic [1:0]       east_seed_valid;
+  logic [7:0]       east_seed_rank;
+  logic [1:0][56:0] east_seed_data;
+  logic [1:0]       east_replay_valid;
+  logic             east_replay_first;
+  logic             east_replay_last;
+  logic [1:0][49:0] east_replay_data;
+  logic [173:0]     east_config;
 
   ttf_spine_stage #(
     .CONTROL_WIDTH (6),
-    .DATA_WIDTH    (438)
+    .DATA_WIDTH    (396)
   ) u_spine_east (
     .clk         (clk),
     .reset_n_in  (centre_reset_n),
@@ -284,6 +284,21 @@ module ttf_top (
     .control_out ({east_seed_valid, east_replay_last, east_replay_first, east_replay_valid}),
     .data_out    ({east_seed_rank, east_seed_data, east_config, east_replay_data})
   );
+
+  // TILE PIN WORDS
+  // The tiles read only the seed address and the pT, phi, eta, z0 and charge of each lane. The other bits are tied
+  // low at the tile pins, so that they cost a tie cell each and no spine register or wire.
+  logic [127:0] west_tile_seed_data;
+  logic [127:0] west_tile_replay_data;
+  logic [127:0] east_tile_seed_data;
+  logic [127:0] east_tile_replay_data;
+
+  assign west_tile_seed_data   = {3'd0, west_seed_data[1][56:50], 4'd0, west_seed_data[1][49:0],
+                                  3'd0, west_seed_data[0][56:50], 4'd0, west_seed_data[0][49:0]};
+  assign west_tile_replay_data = {14'd0, west_replay_data[1], 14'd0, west_replay_data[0]};
+  assign east_tile_seed_data   = {3'd0, east_seed_data[1][56:50], 4'd0, east_seed_data[1][49:0],
+                                  3'd0, east_seed_data[0][56:50], 4'd0, east_seed_data[0][49:0]};
+  assign east_tile_replay_data = {14'd0, east_replay_data[1], 14'd0, east_replay_data[0]};
 
   // TILES
   // Tile k takes rank k and sits in column 5 - k/2 from the west, north of the spine for even k,
@@ -301,11 +316,11 @@ module ttf_top (
     .tile_index     (4'd0),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -327,11 +342,11 @@ module ttf_top (
     .tile_index     (4'd1),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -353,11 +368,11 @@ module ttf_top (
     .tile_index     (4'd2),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -379,11 +394,11 @@ module ttf_top (
     .tile_index     (4'd3),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -405,11 +420,11 @@ module ttf_top (
     .tile_index     (4'd4),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -431,11 +446,11 @@ module ttf_top (
     .tile_index     (4'd5),
     .seed_valid     (east_seed_valid),
     .seed_rank      (east_seed_rank),
-    .seed_data      (east_seed_data),
+    .seed_data      (east_tile_seed_data),
     .replay_valid   (east_replay_valid),
     .replay_first   (east_replay_first),
     .replay_last    (east_replay_last),
-    .replay_data    (east_replay_data),
+    .replay_data    (east_tile_replay_data),
     .cfg_cone_r2    (east_config[17:0]),
     .cfg_annulus_r2 (east_config[35:18]),
     .cfg_dz_max     (east_config[45:36]),
@@ -457,11 +472,11 @@ module ttf_top (
     .tile_index     (4'd6),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
@@ -483,11 +498,11 @@ module ttf_top (
     .tile_index     (4'd7),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
@@ -509,11 +524,11 @@ module ttf_top (
     .tile_index     (4'd8),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
@@ -535,11 +550,11 @@ module ttf_top (
     .tile_index     (4'd9),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
@@ -561,11 +576,11 @@ module ttf_top (
     .tile_index     (4'd10),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
@@ -587,11 +602,11 @@ module ttf_top (
     .tile_index     (4'd11),
     .seed_valid     (west_seed_valid),
     .seed_rank      (west_seed_rank),
-    .seed_data      (west_seed_data),
+    .seed_data      (west_tile_seed_data),
     .replay_valid   (west_replay_valid),
     .replay_first   (west_replay_first),
     .replay_last    (west_replay_last),
-    .replay_data    (west_replay_data),
+    .replay_data    (west_tile_replay_data),
     .cfg_cone_r2    (west_config[17:0]),
     .cfg_annulus_r2 (west_config[35:18]),
     .cfg_dz_max     (west_config[45:36]),
