@@ -34,18 +34,33 @@ if {[llength $tiles] != 12} {
   finish FAIL "the top has [llength $tiles] tile instances, not 12"
 }
 
+# A tile that the tile netlist does not define is linked as a black box with only a warning, which would leave
+# every path through it untimed.
+set black_boxes {}
+foreach tile $tiles {
+  if {![get_property $tile is_hierarchical]} {
+    lappend black_boxes [get_full_name $tile]
+  }
+}
+if {[llength $black_boxes]} {
+  finish FAIL "[llength $black_boxes] tile instances have no netlist, such as [lindex $black_boxes 0]"
+}
+
 # PARASITICS
 read_spef $::env(CHECK_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
 }
 
-# A driver without parasitics is judged unless it drives nothing: an input port such as the ignored bits
-# [63:54] of the track words, or the open output of one of the tile tree's dummy loads (clkload).
+# A driver without parasitics is judged unless its net reaches no load: an input port such as the ignored bits
+# [63:54] of the track words, or the open output of a clock tree's dummy load (clkload). Loads are counted on the
+# whole net across the tile boundary, output ports included, because a driver whose only load is a port has no
+# other pin on its own local net.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> partial_count partial_names]} {
   finish FAIL "unparsed parasitic annotation report: [string trim $annotation]"
 }
 set names [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1] \n]
@@ -56,13 +71,24 @@ foreach name $names {
   if {$name eq ""} continue
   if {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
-    set open [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0}]
   } else {
     set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    set open [expr {$pin ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] <= 1)}]
+    if {$pin eq ""} {
+      finish FAIL "the parasitic annotation report names $name, which is neither a port nor a pin"
+    }
+    set net [$pin net]
   }
-  if {$open} {
+  set loads 0
+  if {$net ne "" && $net ne "NULL"} {
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} {
+        incr loads
+      }
+    }
+    $pins finish
+  }
+  if {$loads == 0} {
     incr unloaded
   } else {
     lappend unannotated $name
@@ -95,5 +121,12 @@ if {!$::env(CHECK_CLOCK_TREE)} {
 }
 if {[llength $unannotated]} {
   finish FAIL "[llength $unannotated] drivers have no parasitics, such as [lindex $unannotated 0], $text"
+}
+
+# Where a tile's parasitics miss one of its port nets, the top's part of that net still annotates the driver, but
+# only in part.
+if {$partial_count} {
+  set example [string trim [lindex [split [string trim $partial_names] \n] 0]]
+  finish FAIL "$partial_count drivers have parasitics on part of their net only, such as $example, $text"
 }
 finish [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}] $text

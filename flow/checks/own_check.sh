@@ -12,7 +12,7 @@ if [ $# -lt 3 ] || [ "$2" != "--" ]; then
 fi
 name=$1
 shift 2
-log_dir=build/own_checks/logs
+log_dir=${OWN_WORK:-build/own_checks}/logs
 mkdir -p "$log_dir"
 log=$log_dir/$name.log
 

@@ -8,7 +8,7 @@ fi
 level=$1
 netlist=$2
 tile_netlist=${3:-}
-work=${CHECK_WORK:-build/own_checks/scan_$level}
+work=${CHECK_WORK:-${OWN_WORK:-build/own_checks}/scan_$level}
 threads=${CHECK_THREADS:-2}
 
 fail() {

@@ -1,6 +1,7 @@
 # OWN SIGN-OFF SCRIPTS
 OWN_CHECK := flow/checks/own_check.sh
-OWN_WORK := build/own_checks
+OWN_WORK ?= build/own_checks
+export OWN_WORK
 OWN_THREADS ?= 2
 OWN_OPENROAD := openroad -exit -no_init -no_splash -threads $(OWN_THREADS)
 
@@ -19,7 +20,7 @@ SLICE_TOLERANCE_ROWS ?= 2
 IR_LIMIT ?= 2.0
 
 OWN_TARGETS := check-scan-shift check-xprop check-flat-timing check-utilization check-channels check-slvt \
-  check-slice check-ir
+  check-slice check-ir check-list-tag
 
 .PHONY: signoff-scripts check-faults-scripts $(OWN_TARGETS)
 
@@ -84,10 +85,13 @@ $(OWN_WORK)/estimated/ttf_top.spef: $(ESTIMATE_TOP_DB) flow/checks/estimate_para
 	  CHECK_LIBERTY="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(ESTIMATE_TILE_VIEWS)/ttf_tile_ss.lib" \
 	  $(OWN_OPENROAD) -log $(@D)/ttf_top.log flow/checks/estimate_parasitics.tcl
 
+# Arguments: mode, corner, SDC, and for a bad input the tile netlist, top parasitics or tile parasitics that
+# replace the design's.
 flat_timing = env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
   CHECK_ESTIMATED=$(FLAT_ESTIMATED) \
-  CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  CHECK_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) CHECK_TILE_SPEF=$(subst %,$(2),$(FLAT_TILE_SPEF)) \
+  CHECK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CHECK_TILE_NETLIST=$(or $(4),$(FLAT_TILE_NETLIST)) \
+  CHECK_TOP_SPEF=$(or $(5),$(subst %,$(2),$(FLAT_TOP_SPEF))) \
+  CHECK_TILE_SPEF=$(or $(6),$(subst %,$(2),$(FLAT_TILE_SPEF))) \
   sta -no_init -no_splash -threads $(OWN_THREADS) -exit flow/checks/flat_timing.tcl
 
 check-flat-timing: $(FLAT_INPUTS)
@@ -124,6 +128,12 @@ check-ir:
 	$(OWN_CHECK) ir -- python3 flow/checks/ir_drop.py --tile $(TILE_SIGNOFF)/report.json \
 	  --top $(TOP_SIGNOFF)/report.json --limit $(IR_LIMIT)
 
+# LIST TAG MUTANT
+# The mutant of u_collect.tag_q that survives the bench is proved to change no output while lists keep their
+# spacing at the tau port.
+check-list-tag:
+	$(OWN_CHECK) list-tag -- flow/checks/list_tag.sh
+
 # BAD INPUTS
 # Each script must fail on its own bad input with its own message.
 FAULT_WORK := $(OWN_WORK)/faults
@@ -142,8 +152,19 @@ check-faults-scripts: $(FLAT_INPUTS)
 	cd $(FAULT_WORK)/xprop && patch -s -p1 < $(CURDIR)/tests/faults/xprop_listing_reset.patch
 	CHECK_WORK=$(FAULT_WORK)/xprop/run $(FAULT_CHECK) "unknown control outputs" xprop-listing-reset -- \
 	  flow/checks/xprop.sh $(FAULT_WORK)/xprop/rtl $(XPROP_CASE)
-	$(FAULT_CHECK) "func SS: setup WNS -" flat-timing-tight-period -- \
-	  $(call flat_timing,func,SS,tests/faults/flat_tight_period.sdc)
+	$(FAULT_CHECK) "shift SS: setup WNS -" flat-timing-tight-period -- \
+	  $(call flat_timing,shift,SS,tests/faults/flat_tight_period.sdc)
+	sed 's/^module ttf_tile /module ttf_tile_renamed /' $(FLAT_TILE_NETLIST) > $(FAULT_WORK)/tile_renamed.v
+	$(FAULT_CHECK) "12 tile instances have no netlist" flat-timing-tile-renamed -- \
+	  $(call flat_timing,shift,SS,$(FLAT_SDC_shift),$(FAULT_WORK)/tile_renamed.v)
+	awk -v net=tau_valid -f tests/faults/spef_drop_net.awk $(subst %,SS,$(FLAT_TOP_SPEF)) \
+	  > $(FAULT_WORK)/tau_valid_open.spef
+	$(FAULT_CHECK) "1 drivers have no parasitics" flat-timing-port-unannotated -- \
+	  $(call flat_timing,shift,SS,$(FLAT_SDC_shift),,$(FAULT_WORK)/tau_valid_open.spef)
+	awk -v net=cand_valid -f tests/faults/spef_drop_net.awk $(subst %,SS,$(FLAT_TILE_SPEF)) \
+	  > $(FAULT_WORK)/tile_cand_valid_open.spef
+	$(FAULT_CHECK) "12 drivers have parasitics on part of their net only" flat-timing-tile-port-partial -- \
+	  $(call flat_timing,shift,SS,$(FLAT_SDC_shift),,,$(FAULT_WORK)/tile_cand_valid_open.spef)
 	$(FAULT_CHECK) "target 40.0%" utilization-limit -- env CHECK_DATABASE=$(TILE_FINAL_DB) CHECK_LIMIT=0.40 \
 	  $(OWN_OPENROAD) flow/checks/utilization.tcl
 	$(call break_database,$(TOP_FINAL_DB),tile_moved)
@@ -157,3 +178,5 @@ check-faults-scripts: $(FLAT_INPUTS)
 	  $(OWN_OPENROAD) flow/checks/slice.tcl
 	$(FAULT_CHECK) "over the 2.0% limit on VDD" ir-over-limit -- python3 flow/checks/ir_drop.py \
 	  --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over_limit.json --limit $(IR_LIMIT)
+	CHECK_WORK=$(FAULT_WORK)/list_tag $(FAULT_CHECK) "changes an output under the tau port rule" tag-stored-inverted -- \
+	  flow/checks/list_tag.sh tests/faults/tag_stored_inverted.sed

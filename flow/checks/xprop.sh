@@ -3,7 +3,7 @@ set -uo pipefail
 
 rtl=${1:-rtl}
 case_folder=${2:-tests/cases/workload}
-work=${CHECK_WORK:-build/own_checks/xprop}
+work=${CHECK_WORK:-${OWN_WORK:-build/own_checks}/xprop}
 
 fail() {
   echo "FAIL xprop: $*"
