@@ -22,9 +22,13 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 
 set margin 1.08
 set channel 4.0
-set east_strip 15.0
+set east_strip 6.0
 set least_west_strip 48.0
-set least_spine 24.0
+set least_spine 27.0
+
+# Timing-driven placement keeps the arbiter and the collection chain's east end beside the last tile column,
+# so a 15 um east strip stayed nearly empty (r10c). It now holds only the tau output buffers, and the spine
+# keeps the 27 um that routed, so the 9 um go to the west strip.
 set tile_span [expr {6 * $tile_width + 5 * $channel}]
 set least_width [expr {$least_west_strip + $tile_span + $east_strip + 2 * $margin}]
 set least_height [expr {2 * $tile_height + $least_spine + 2 * $margin}]

@@ -26,8 +26,9 @@ global_route -congestion_iterations $::env(TOP_CONGESTION_ITERATIONS) -allow_con
 # Slew, capacitance and timing are repaired again on the routed wire lengths, and only the nets that the
 # repair touched are routed again.
 estimate_parasitics -global_routing
+set_max_fanout 20 [current_design]
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
@@ -35,8 +36,9 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# The hold margin covers extraction, which found an SI pin 0.7 ps short at TT after a margin of 10 ps (r10).
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

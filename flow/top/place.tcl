@@ -18,19 +18,21 @@ global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # ELECTRICAL REPAIR
 # repair_design leaves nets under case analysis alone, so scan_en and scan_mode are released while it buffers
-# their fanout, and held at their functional value again after it. The spine nets reach six tiles over about
-# 170 um and stay over the slew limit unless wires are cut at 150 um.
+# their fanout, and held at their functional value again after it. Extraction found 495 ps of slew at the far
+# pins of an arbiter net of 48 loads that the estimate had passed (r10): its wire ran 150 um on M2 and M3. A
+# fanout limit of 20, wires cut at 80 um and a 20% slew and capacitance margin make the buffer trees local.
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set_max_fanout 20 [current_design]
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -max_wire_length 150
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_design -max_wire_length 150
+repair_design -max_wire_length 80 -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
