@@ -18,14 +18,56 @@ read_spef -corner fast $build/8_route.spef
 set before "before ECO\n[slack_summary {slow fast}]"
 puts $before
 
-# REPAIR
-# Extracted wires left slew misses on long high-fanout nets that the global-route estimate did not show,
-# so the electrical repair runs first. Every cell that exists now is locked, so that legalizing moves only the
-# cells that the repair adds or resizes.
+# PINS OF EVERY NET
+# A net is routed again when anything at its pins differs after the repair: a new driver or load, a load
+# taken over by a buffer or clone, inputs swapped on a gate, a cell resized or moved.
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set pins_before {}
+foreach net [signal_nets $block] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# WIRES
+# Every signal wire is removed once it is extracted, and the whole top is routed again inside the guides. Left in
+# place, the wires counted as used tracks in the incremental global route, which sent the changed nets on detours
+# of several hundred microns. The detailed router also stops with DRT-1231 in a new session, on untouched nets
+# whose wire meets the pin away from the access point that it chooses now, one net a run, and each run repeats
+# the pin access and the first iteration over the whole die.
+foreach net [signal_nets $block] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# REPAIR
+# Extracted wires left slew misses on long high-fanout nets that the global-route estimate did not show,
+# so the electrical repair runs first.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
@@ -34,10 +76,20 @@ repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+set repaired "after repair, wire-load estimate on the changed nets\n[slack_summary {slow fast}]"
 
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set added 0
+set resized 0
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -46,40 +98,38 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# A net loses its wires when a cell on it is new, resized or moved, and is routed again from scratch.
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name]} {
-    if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+check_placement
 global_connect
+
+# GLOBAL ROUTE OF THE CHANGED NETS
 global_route -end_incremental
-puts "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets routed again"
+set changed 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr changed
+  }
+}
+set summary "ECO: $added cells added, $resized resized, $changed nets changed"
+puts $summary
+save_stage $build/8_eco_place.odb
 
 # DETAILED ROUTE
 detailed_route \
   -output_drc $build/reports/8_eco_drc.rpt \
   -droute_end_iter $::env(TOP_DETAILED_ITERATIONS) \
   -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set unrouted 0
+foreach net [signal_nets $block] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+append summary ", $violations routing violations, $unrouted nets unrouted"
+if {$violations || $unrouted} {
+  error "$summary"
+}
 save_stage $build/8_eco.odb
 
 # REPORT
@@ -87,7 +137,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
 read_spef -corner slow $build/8_eco.spef
 read_spef -corner fast $build/8_eco.spef
-set text "$before\n"
-append text "after ECO\n[slack_summary {slow fast}]"
-append text "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets routed again\n"
+set text "$before\n$repaired\n"
+append text "after ECO, extracted\n[slack_summary {slow fast}]\n"
+append text "$summary\n"
 write_report 8_eco.rpt $text

@@ -42,12 +42,7 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # SRAMS
 # The halo matches the rows that tapcell cut, so that every row beside an SRAM keeps its rails.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 1.08 2 1.08}
-# Each SRAM draws 7 mW at its M4 pins, which the core's M5 crossed only twice per rail.
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -100,10 +100,10 @@ top-route: top-groute
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/route.log flow/top/route.tcl
 
 # ECO
-# Timing is repaired once more on extracted parasitics, and only the nets that the repair touched are routed
-# again. TOP_ECO=0 takes the routed database as it is. The stage's router stopped on a broken net in its first
-# run (r10d), so it stays off until that is mended.
-TOP_ECO ?= 0
+# Timing is repaired once more on extracted parasitics, and then every signal wire is routed again inside the
+# guides, because the router fails on an incremental route of the routed top. The stage therefore takes about as
+# long as top-route. TOP_ECO=0 takes the routed database as it is.
+TOP_ECO ?= 1
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ROUTED_STAGE := $(if $(filter 1,$(TOP_ECO)),8_eco,8_route)
 TOP_ROUTED := $(TOP_BUILD)/$(TOP_ROUTED_STAGE)
