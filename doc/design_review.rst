@@ -181,3 +181,183 @@ Second reading
        candidate always has bit 63 set.
      - Bench run ``corners``: events with one empty stream and with no
        tracks.
+
+Closure reading
+---------------
+
+A reading of the first routed top (r10) before closure raised cases C1
+to C12. C2 changes the clock structure, so it was reviewed as the plan
+was, with its failing case worked through before the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The command's misses stood under the project's own keys, so a run
+       with every miss listed read SIGNOFF FAIL instead of OPEN.
+     - minor
+     - signoff/pending lists the command's misses as NAME:CHECK:ITEM and
+       keeps rows without a colon for the own scripts only.
+     - Whole ``signoff`` run of the top (r12).
+   * - C2
+     - The single trunk made every tap wait for the east end: about
+       620 ps at SS, up to 25 delay buffers a tap, and 22 of them between
+       the north SRAM columns, where the IR hot spot was.
+     - serious
+     - A balanced tree along the spine to eight region leaves, the tile
+       pins fed one level above, taps for the registers that face each
+       tile, and delay buffers of two Vts (doc/plan.rst, Clocks). The
+       latency floor stays the east tile's wire plus the tile's 189 ps.
+     - Tap arrivals after the tree and the tile-pin table (r11, r12);
+       flat timing at SS and FF (r12).
+   * - C3
+     - The top dropped 5.27% on VDD and 9.35% on VSS against 1.5%: VSS
+       had 36 bumps against 50 and none near the west and south edges,
+       the M8 and M9 straps were 10.8 um apart, and the SRAM channel's
+       rail reached a via stack only every 5.4 um.
+     - serious
+     - Equal, mirrored bump arrays of 50 a rail reaching the edges, M8 and
+       M9 straps every 5.4 um, and M5 every 2.7 um with a pair in the SRAM
+       channel (doc/plan.rst, Power grid). Straps over the SRAMs were
+       tried and left out, since their M6 stalled the detailed route
+       (r12a).
+     - ``signoff`` ir on r10c's placement with the new grid (r11, r12a),
+       and on the routed top (r12); IR sum script (r12).
+   * - C4
+     - An arbiter register drove 81 loads through one BUFx10 with 509 ps
+       of slew, launched 98 ps after its capture, and missed setup by
+       124 ps.
+     - serious
+     - Fanout limit of 20 and 80 um wires in every electrical repair, the
+       arbiter's registers on one tap, and the east strip cut from 15 to
+       6 um with its width given to the west strip.
+     - Setup after the tree and at global route (r11), whole ``signoff``
+       run (r12).
+   * - C5
+     - Extraction found 216 pins over the slew limit where global route
+       had shown 14.
+     - serious
+     - 20% slew and capacitance margin at placement, after the tree and
+       at global route; ``scan_en`` and ``scan_mode`` buffered as trees with
+       the case analysis released. The estimate's resistance is at or
+       above the extraction rules' on every layer, so its layer RC stays.
+     - Wire estimate against extraction (r11); slew in the whole
+       ``signoff`` run (r12).
+   * - C6
+     - One SI pin missed hold by 0.7 ps at TT after a 10 ps margin, and
+       flat timing missed hold by 1.7 ps behind ``u_tile_9``.
+     - serious
+     - Hold margin of 15 ps at global route, and the facing taps matched
+       to their tile (C2).
+     - Hold in the whole ``signoff`` run (+4.8 ps at FF, +9.8 ps at TT) and
+       flat timing at FF (+4.8 ps), r12c.
+   * - C7
+     - The ECO stage's router stopped with "checkConnectivity break"
+       (exit 139) on the routed top.
+     - serious
+     - The stage repairs on extracted parasitics and routes every signal
+       wire again inside the kept guides, since an incremental route of
+       the routed top stopped on nets the repair had not touched
+       (DRT-1231).
+     - ECO stage on r12b's routed database: setup -8.5 to +2.4 ps, no
+       router violation, then the whole ``signoff`` run passes (r12c).
+   * - C8
+     - The tile reads neither the quality and zero fields of the replay
+       words nor 14 bits of the seed words, yet the top registered them
+       and routed them to all twelve tiles.
+     - minor
+     - The fields stop at the mouth (commit 588a510); the tile keeps its
+       pins, which the top ties low.
+     - Bench and mutants on the new RTL (r11); equiv in the whole
+       ``signoff`` run (r12).
+   * - C9
+     - The tile's figures came from 4 threads while ``make signoff`` uses 8.
+     - minor
+     - NUM_CORES = 8 for both levels. The tile rebuilt at 8 threads gives
+       the same DEF as at 4.
+     - Whole ``signoff`` run of the tile (r12).
+   * - C10
+     - The flat-timing bad input failed only on the design's own setup
+       miss, the dummy-load branch had none, and the ``u_collect.tag_q``
+       mutant survived without an argument.
+     - minor
+     - New bad inputs that fail for their own reasons, and a proof that
+       the mutant changes no output while lists keep their spacing.
+     - ``make check-faults-scripts`` and ``check-list-tag`` (r12).
+   * - C11
+     - The plan sized the top at 16,000 cells; it synthesizes to 26,268.
+     - minor
+     - doc/plan.rst (Sizing) gives the count by unit.
+     - flow/top/unit_cells.py on the synthesized top (r11).
+   * - C12
+     - CI was recorded at about 35 minutes against an aim of 20.
+     - minor
+     - The last CI runs took 895 s and 865 s; the top's placement stays
+       in CI.
+     - CI in a clean clone with an empty HOME at 4 threads: 12 passed in
+       865 s (r12).
+
+Clock structure review
+----------------------
+
+C2 changes the architecture's clocking, so the new Clocks section of
+doc/plan.rst was reviewed by reading, against the requirements only,
+before the routed run. Cases K1 to K5 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - With every tap brought to the latest tile (about 550 ps at SS), the
+       tau registers' clock-to-output and wire miss the 470 ps output
+       budget by about 185 ps.
+     - serious
+     - None needed: the port budgets are set from the mean clock arrival
+       at the registers, since the chip balances its clock to the
+       block's latency. doc/plan.rst now says so.
+     - Setup on the tau outputs and track inputs in the whole ``signoff``
+       run (r12).
+   * - K2
+     - The plan read as if the delay buffers were set before the tree
+       builder, so a tap with a deep tree, a gated tap and an SRAM tap
+       would land 40 to 90 ps apart.
+     - minor
+     - The flow sets them after the tree builder, on the mean arrival at
+       each tap's registers; the plan's wording is corrected.
+     - Tap arrivals after balancing (6_cts_balance.rpt, r11 and r12).
+   * - K3
+     - The tile's registers span 168 to 207 ps at SS, but facing taps are
+       matched to the tile's mean, so some tile-pin paths see up to 31 ps
+       of skew and need hold buffers at FF.
+     - minor
+     - The top's timing reads the tile's Liberty view, whose arcs carry
+       each pin's own register latency, so hold repair at the top sees
+       the real skew; the hold buffers are in the routed counts.
+     - Flat timing at FF across the tile pins and hold in the whole
+       ``signoff`` run (r12).
+   * - K4
+     - Delay buffers sit ahead of the clock gates and switch while a gate
+       is off.
+     - minor
+     - None: the 255 delay buffers of r12 draw about 0.3 mW of the
+       168 mW, and one chain a gate keeps each gate's tree local.
+     - Power in the whole ``signoff`` run (r12).
+   * - K5
+     - The Test section gave 1,592 as the top's flops and 13,508 flops a
+       chain, which do not add up: 1,592 was each chain's share.
+     - minor
+     - The text now gives the top's 6,116 flops, 1,529 a chain, and
+       13,445 flops a chain.
+     - Scan report and scan shift simulation of the routed top (r12).

@@ -231,6 +231,28 @@ to 10, to come nearest 27,000 cells a tile. The tile synthesized to
 ends at T+158, two cycles inside the 160-cycle limit. The record is
 runs/r01_tile_sizing.rst.
 
+The top was planned at about 16,000 cells. It synthesizes to 26,268
+cells (r11, after the unread fields were stopped at the mouth; 26,901
+before), so the design is about 339,000 cells with twelve tiles of
+26,077. The units that exceed their estimate are the sorter, the
+arbiter with the collection chain, and the buses, each with a wide
+register file that the estimate counted as logic only:
+
+==========================================================  ========  ========
+unit                                                        planned   r11
+==========================================================  ========  ========
+input and event buffer (``u_input``, ``u_event_buffer``)    1,500     1,308
+seed sorter (``u_sorter``)                                  4,500     7,400
+replay, seed bus and spine stages                           2,500     5,326
+collection chain, arbiter and seed history                  5,000     9,465
+ring and configuration                                      2,500     2,748
+==========================================================  ========  ========
+
+The sorter keeps twelve entries of 57 bits in two compare stages, and the
+arbiter holds three events of seed history (864 bits) beside its two
+distance units. The counts come from flow/top/unit_cells.py on the
+synthesized netlist.
+
 Floorplan and clocking
 ----------------------
 
@@ -279,20 +301,18 @@ west edge, the tau pins at the spine axis on the east edge, the ring
 pins at the west end of the north edge and the scan pins at the west end
 of the south edge.
 
-The top routes M2 to M7 and adds M8 and M9 straps over the whole die.
-The static IR limit of 2% per rail is split 0.5% for the tile and 1.5%
-for the top. The top is fed from bumps on a 50 um pitch, each modelled as
-points along the M9 straps under its pad, and each SRAM is taken as
-1.2 mW.
+The top routes M2 to M7 and adds M8 and M9 straps over the whole die
+(Power grid below).
 
 Clocks
 ~~~~~~
 
 ``clk`` enters on the west edge at the spine axis. The top builds its own
-trunk along the spine to the twelve tile clock pins. The spine and
-collection registers that face a tile hang on taps delayed by that
-tile's measured insertion delay, so that registers on both sides of a
-tile pin are within 20 ps. The SRAM clock pins are on the register tree.
+distribution to the twelve tile clock pins and to taps for its registers,
+clock gates and SRAMs. The registers that face a tile hang on taps
+matched to that tile's clock pin plus its measured insertion delay, so
+that registers on both sides of a tile pin are within 20 ps. The SRAM
+clock pins are on taps of their own, not on a macro tree.
 ``ring_clk`` has a tree of its own for the ring, its shadow and the ring
 side of the handshakes. The ring's registers are placed freely, along the
 configuration copies that take the shadow, and its two clock gates are
@@ -300,19 +320,51 @@ cloned by region as the core's are (r10). Placed in the north-west
 corner, the ring brought 242 wide nets into the west end of the spine,
 whose global route then detoured round the tiles.
 
-The trunk is built by script before the tree builder runs
-(flow/top/cts.tcl). It runs along the spine axis from the clk pin to the
-east-most tile, with a buffer at most every 60 um. Each tile clock pin
-has a BUFx24 of its own, 3 um into the spine. The plain registers are
-grouped by position along the spine (the west strip, each tile column,
-the east strip), and each group, each clock gate and each 2 x 2 block of
-SRAMs gets a tap on the trunk. A clock gate whose registers lie in
-several groups is cloned, one copy a group, with the same enables. The
-tree builder then builds only below the taps. Every tap is brought to
-the latest of the tile pins plus the tile's insertion delay (189 ps at
-SS, 114 ps at FF from the tile's views) by BUFx2 delay buffers, the
-count chosen for the least error at the worse corner, because a tile's
-insertion and a chain of buffers do not scale alike from SS to FF.
+The distribution is built by script before the tree builder runs
+(flow/top/cts.tcl). The spine is cut into eight regions: the west strip,
+the six tile columns and the east strip, each column reaching to the
+middle of the channels beside it. A run of BUFx16f buffers goes from the
+clk pin to the middle of the spine, and a binary tree along the spine
+axis then reaches a leaf buffer in each region. Every node of the tree
+sits midway between its two children, both branches of a node have the
+same number of buffers, and no buffer drives more than 80 um of wire.
+The farthest leaf is nine buffers from the pin, about 360 ps at SS.
+
+Each tile clock pin has a BUFx24 of its own, 3 um into the spine, fed
+from the node above its column's leaf. The registers are grouped by
+region; those that face a tile of their own column form a group for that
+tile, the arbiter's registers form one group wherever they lie, and the
+west strip is split at the spine axis. Each group, each clock gate and
+each 2 x 2 block of SRAMs gets a tap fed from its region's leaf. A clock
+gate whose registers lie in several regions is cloned, one copy a
+region, with the same enables, and the gate itself moves to the
+registers it keeps. The tree builder then builds only below the taps.
+
+Delay buffers in front of the taps do the rest, once the tree builder has
+built below the taps, so that each tap is judged by the mean arrival at
+its own registers, gates included. A tap that faces a tile
+is brought to that tile's pin plus its insertion delay (189 ps at SS and
+114 ps at FF from the tile's views), and every other tap to the latest
+tile. The tile's insertion grows less from FF to SS than any chain of
+buffers does (1.7 times, against 1.9 for SLVT and 2.1 for LVT BUFx2), so
+each tap takes the mix of LVT and SLVT buffers with the least error at
+the worse corner, and a facing group cannot be matched closer than about
+10 ps at both corners. Arrivals are read on legal positions.
+
+The track and tau port budgets are set from the mean clock arrival at
+the registers (the SDC's ``at_mean_arrival``), since the chip is expected
+to balance its clock to the block's latency, so the latency itself costs
+the ports nothing.
+
+The old single trunk along the spine fed every tap from the nearest point
+of a line that ended at the east tile, and waited at every tap for the
+east end with up to 25 buffers (r10, about 620 ps at SS). The tree
+brings every tile pin to about the same arrival (562 to 569 ps at SS
+with the insertion), and the taps need 0 to 10 delay buffers, 255 in all
+(r12). The registers see the clock at about 580 ps at SS. Routed, the
+facing registers are 6 to 23 ps later than their tile at SS and 6 to 16
+ps earlier at FF (r12c), which is over the 20 ps target at one tile
+(signoff/pending).
 
 The tile's own tree is built by the tree builder from its clk pin, with
 BUFx12 buffers and clock wires on M4 to M6; the 35 clock gates are sinks
@@ -324,6 +376,96 @@ through a two-flop ``ttf_sync``, and the held words that they qualify.
 They are bounded by set_max_delay of one core period with set_false_path
 -hold.
 
+Power grid
+~~~~~~~~~~
+
+The static drop budget is 2% of 0.7 V per rail, 0.5% for the tile and
+1.5% for the top. We aim at 1.2% at the top, to leave room for changes
+in the clock tree and placement.
+
+The tile has M1 and M2 rails, M5 and M6 straps, and M7 straps (0.544 um
+every 10.8 um, six per rail) that are its supply pins. The top builds:
+
+=====  =====================  ===========  =========================================
+layer  width (um)             pitch (um)   where
+=====  =====================  ===========  =========================================
+M1/M2  0.018 rails            0.54         every row
+M5     0.12                   2.7          outside the macros
+M6     0.288                  5.4          outside the macros
+M7     0.544                  10.8         outside the tiles
+M8     1.6, rails 1.1 apart   5.4          whole die, crossing the tiles' M7 pins
+M9     1.6, rails 1.1 apart   5.4          whole die
+=====  =====================  ===========  =========================================
+
+The core's M5 and M6 cross the SRAMs, and a macro grid joins each SRAM's
+M4 supply pins to M5. A denser macro grid (M5 and M6 every 1.08 um) took
+the SRAMs from 1.45% to 1.00% in the grid's evaluation, but its M6 closed
+the only horizontal layer over the SRAM columns, and the detailed route
+stalled there at 200 to 400 violations (r12a). The pitch is per rail,
+and VDD and VSS straps alternate. M8 and
+M9 carry no signals, so VDD and VSS get the same via arrays at M7-M8 and
+M8-M9. The M5 pairs stand 2.7 um apart, so that no cell rail runs more
+than 1.35 um to a via stack, and one pair sits in the middle of the
+channel between the SRAM columns. The M6 offset keeps M6 out of the 1 um
+margin round the tiles, where a strap has no M7 to reach. The grid takes
+1,001 of the 7,518 M7 tracks across the spine, as before, and M5 takes
+1,726 of its 10,024 tracks across the spine, against 846 at a 5.4 um
+pitch.
+
+Each rail has 50 bumps on a 50 um pitch, modelled as a 16 um pad over the
+M9 straps of its rail (flow/top/bumps.tcl writes them into
+signoff/ttf_top.sources.toml). Both rails use the ten columns at
+x = 15.3 + 50i um, centred on the die, so that the first column lies over
+the channel between the SRAM columns. The VDD rows are at y = 8.5 + 50j
+um and the VSS rows at y = 231.8 - 50j um, mirrored about the spine axis,
+so the rails are 23.3 and 26.7 um apart in y. A true half-pitch offset
+would push one pad row off the 240.3 um die. Every SRAM block has at
+least one bump of each rail over it. A bump feeds each strap of its rail
+whose centre lies within 8 um of the bump, at three points 6 um apart,
+which gives 450 feed points a rail.
+
+The hand estimate uses sign-off's 0.401 ohm per square for M7 to M9,
+8.2 ohm per V7 cut and 6.3 ohm per V8 cut. The workload draws 168 mW at
+TT, 240 mA per rail or 4.8 mA per bump. A layer of 1.6 um straps every
+5.4 um is a sheet of 0.401 x 5.4 / 1.6 = 1.35 ohm per square along its
+straps, and M8 with M9 an isotropic sheet of 1.35 ohm per square.
+
+- A bump feeding a circle of equal area (R = 50 / sqrt(pi) = 28 um) under
+  uniform load drops (Rs I / 2 pi)(ln(R / r0) - 1/2), which is 1.1 mV
+  (0.15%) with r0 = 6 um for its nine feed points.
+- The solver draws a tile's 11.2 mA at the middle of its six M7 pins,
+  1.9 mA each. A strap of the same rail crosses within 1.7 um of that
+  point, so about 0.5 ohm of M7 adds 0.9 mV, and a tile pin is expected at
+  2.0 mV (0.29%).
+- The SRAMs draw 80 mA per rail in the west strip, most of it through the
+  five bumps of the first column, about 16 mA each. The mesh then drops
+  3.6 mV, and straps over the SRAM every 1.08 um would add about 2 mV, for
+  5.6 mV (0.8%). With only the core's M5 crossing each SRAM, about four
+  times a rail, the SRAM's own pins and M5 take most of the rest, which
+  the estimate leaves out.
+
+Sign-off takes each SRAM at 7.05 mW, the 5.85 mW of the platform's
+Liberty at this workload plus the 1.2 mW of the limits' macro_mw, which
+is more than the 1.2 mW that the requirements give, so the SRAM figures
+are pessimistic. A hardened tile is a macro to the top's IR check: its
+power is that of its own sign-off run and is drawn at its M7 pins, so the
+top's figure ends at those pins and does not contain the drop inside the
+tile. The tile's own run gives that part. flow/checks/ir_drop.py reads
+the ir items of both sign-off reports, takes the worst drop of each rail
+at each level, adds tile and top rail by rail, and fails if a sum
+exceeds 2%. The sum is pessimistic, since the tile's worst cell and the
+top's worst tile pin need not coincide.
+
+=====================  ===============  ====================  ====================
+place                  estimate         r10c's placement      routed top (r12)
+                                        with this grid
+=====================  ===============  ====================  ====================
+tile pins              0.29%            up to 0.48%           up to 0.43%
+SRAMs                  0.8%             up to 1.45%           up to 1.42%
+worst node, VDD                         1.45%                 1.42%
+worst node, VSS                         1.19%                 1.11%
+=====================  ===============  ====================  ====================
+
 Test
 ~~~~
 
@@ -334,11 +476,11 @@ chain climbs one half of its strip and comes back down the other, so
 that both ends are at the spine edge. The top RTL joins chain c of the
 tiles in spine order, from ``scan_in[c]`` through ``u_tile_10``, 8, 6, 4, 2,
 0 in the north row from west to east, then 1, 3, 5, 7, 9, 11 in the south
-row from east to west. The flow stitches the top's 1,592 ``clk`` flops
+row from east to west. The flow stitches the top's 6,116 ``clk`` flops
 after ``u_tile_11``, in one loop east along the north side of the spine
-and back west along the south side, dealt in turn to chains 0 to 3, and
-ends each chain on ``scan_out[c]``. Each of chains 0 to 3 holds 13,508
-flops. Chain 4 holds the 473 ``ring_clk`` flops. Clock gates are ASAP7 ICG cells behind
+and back west along the south side, dealt in turn to chains 0 to 3
+(1,529 each), and ends each chain on ``scan_out[c]``. Each of chains 0 to
+3 holds 13,445 flops (r12). Chain 4 holds the 473 ``ring_clk`` flops. Clock gates are ASAP7 ICG cells behind
 ``ttf_clock_gate``, with the test enable on ``scan_mode``. ``scan_en`` and
 ``scan_mode`` are not registered at the pins, since a scan register there
 would break shift.
@@ -348,7 +490,7 @@ RTL freeze
 
 The RTL is frozen at commit 41515dc, whose RTL is that of commit
 9fed1b0. The tile's first pass through routing and sign-off (r05 to r08)
-called for no RTL change, and the top's called for one, listed below. Coverage from all bench
+called for no RTL change, and the top's called for two, listed below. Coverage from all bench
 runs together is 100% of lines and branches at both levels, with no
 exclusion (r07). From here on, every RTL change names its reason, a
 report, a review finding or a failing test, in its commit and in runs/.
@@ -361,4 +503,13 @@ commit     change and reason
 880d5ab    ``ttf_top`` joins the tiles' scan chains in spine order. Equivalence
            at the top failed on the 48 tile ``scan_in`` pins, which the RTL
            tied low and the flow joined into the chains (r06).
+588a510    ``ttf_top`` stops the quality and zero fields of the seed and replay
+           words at the spine mouth (design review, C8). No tile reads them,
+           yet the sorter, the seed bus and replay mouths and the three spine
+           stages registered them and the spine took them to all twelve
+           tiles. The top now ties them low at the tile pins, 14 bits of
+           ``seed_data`` and 28 of ``replay_data`` at each tile, as it ties
+           ``tile_index``. The SRAMs keep whole 64-bit words, and the tile is
+           unchanged. Synthesis gives 6,601 registers and 26,268 cells
+           against 6,853 and 26,901, and every bench run passes (r11).
 =========  ====================================================================

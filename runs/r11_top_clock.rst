@@ -79,19 +79,19 @@ tile at SS and 4 to 12 ps earlier at FF (``6_cts.rpt``), because the
 delay buffers were legalized after the last reading; the balance now
 reads arrivals on legal positions.
 
-=========================  ==============  ==============
-figure                     r10c            r11b
-=========================  ==============  ==============
-register arrival at SS     about 620 ps    about 580 ps
-delay buffers a tap        0 to 25         0 to 10
-setup after the tree       +26.3 ps        +3.5 ps
-hold buffers, tree         4,808           4,600
-setup at global route      -1.9 ps         +0.7 ps
-hold at global route       -10.6 ps        +13.5 ps
-hold buffers, global route 35              2,398
-slew, cap, fanout at GR    14 repaired     0 left
-global route overflow      0 (17.47%)      0 (16.53%)
-=========================  ==============  ==============
+==========================  ============  ============
+figure                      r10c          r11b
+==========================  ============  ============
+register arrival at SS      about 620 ps  about 580 ps
+delay buffers a tap         0 to 25       0 to 10
+setup after the tree        +26.3 ps      +3.5 ps
+hold buffers, tree          4,808         4,600
+setup at global route       -1.9 ps       +0.7 ps
+hold at global route        -10.6 ps      +13.5 ps
+hold buffers, global route  35            2,398
+slew, cap, fanout at GR     14 repaired   0 left
+global route overflow       0 (17.47%)    0 (16.53%)
+==========================  ============  ============
 
 The 2,398 hold buffers at global route are the cost of the 15 ps margin
 on endpoints that the tree's 10 ps had left between 10 and 15 ps.

@@ -17,16 +17,16 @@ ttf_tile,wire_length_um,143851
 ttf_top,bench_event_interval_cycles,64
 ttf_top,bench_latency_cycles,158
 ttf_top,bench_latency_spread_cycles,0
-ttf_top,cell_area_um2,6018.52
-ttf_top,core_area_um2,114194
-ttf_top,die_area_um2,115748
-ttf_top,excepted_endpoints,1880
+ttf_top,cell_area_um2,5867.43
+ttf_top,core_area_um2,113936
+ttf_top,die_area_um2,115488
+ttf_top,excepted_endpoints,1888
 ttf_top,exceptions,8
-ttf_top,hold_slack_ns,-0.000664
+ttf_top,hold_slack_ns,0.0048
 ttf_top,max_delays_ns,0.941
 ttf_top,period_ns,0.941
-ttf_top,power_mw,168.406
-ttf_top,setup_slack_ns,-0.124113
-ttf_top,synth_cells,26901
-ttf_top,timed_endpoints,38451
-ttf_top,wire_length_um,543747
+ttf_top,power_mw,167.979
+ttf_top,setup_slack_ns,0.002377
+ttf_top,synth_cells,26268
+ttf_top,timed_endpoints,37475
+ttf_top,wire_length_um,505534

@@ -31,4 +31,11 @@ r10  ttf_top   global route, r10a            0 (+0.3)   0         -216.9  0     
 r10  ttf_top   global route, r10b, DPL-0036                               0                                  r10_top_route.rst
 r10  ttf_top   routed, r10c                  -124.1     -559.2    -0.3    0         0    115,750 um^2 die    r10_top_route.rst
 r10  ttf_top   ECO, r10d, router exit 139                                                                    r10_top_route.rst
+r11  ttf_top   clock tree, r11a              -235.9     -10,370                                              r11_top_clock.rst
+r11  ttf_top   global route, r11b            0 (+0.7)   0         +13.5   0                                  r11_top_clock.rst
+r12  ttf_tile  routed, 8 threads             0 (+20.8)  0         +10.8   0         0    6,966.4 um^2 die    r12_closure.rst
+r12  ttf_top   detailed route, r12a                                       0         344                      r12_closure.rst
+r12  ttf_top   routed, r12b                  -8.5       -22.5     +0.4    0         0    115,488 um^2 die    r12_closure.rst
+r12  ttf_top   ECO, r12c                     0 (+2.4)   0         +4.8    0         0    115,488 um^2 die    r12_closure.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
+
