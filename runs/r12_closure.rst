@@ -102,6 +102,24 @@ hold buffers. The whole reroute took 1,912 s (16943 3314 2131 36 7 7 1
 1 0 violations by iteration). ``TOP_ECO`` is now 1 by default, so
 ``make signoff`` takes this stage.
 
+Why the stage routes every wire again, from its runs on r10c's routed
+database (3 threads, a scratch folder). The old stage missed 9 of the 246
+changed nets, all inputs swapped by the repair's pin swaps, and started
+the incremental global route with the routed wires still in place, so
+that a moved cell's 2-pin net got 158 guides reaching 25 um away; both
+are fixed (nets are compared pin by pin, wires are removed before the
+global route). With them fixed, ``detailed_route`` on the routed database
+still broke down in its first iteration (1,500 to 3,300
+``checkConnectivity break`` and a segmentation fault) whenever ECO cells
+were placed, and with no edit at all it stopped with DRT-1231 on one
+untouched pin a run (``u_arbiter/entry_seed[780]`` SE, then
+``u_tile_7/seed_data[109]``, then ``[111]``). Both were reduced to cases
+of a few cells, each with a control that routes clean; the trigger of
+the whole-die breakdown was not isolated. On r10c the stage finished
+with 0 violations in 99 minutes, but its repair on wire-load estimates
+left FF hold 6.1 ps short after the reroute, so a hold margin above 5 ps
+may be needed when the ECO has more to do than in r12c.
+
 Whole run on the ECO's database (``make top-final``, then ``signoff run
 signoff/ttf_top.toml -j 8 --record``)::
 
