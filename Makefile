@@ -12,6 +12,7 @@ TILE_PLACED = $(TILE_BUILD)/7_place.odb
 include flow/tile/config.mk flow/tile/stages.mk
 -include flow/top/top.mk
 -include flow/checks/scripts.mk
+include flow/handoff/handoff.mk
 
 TILE_ORFS = $(TILE_BUILD)/orfs/results/asap7/ttf_tile/base
 TILE_NETLIST = $(TILE_ORFS)/1_2_yosys.v
