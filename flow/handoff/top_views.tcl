@@ -16,12 +16,37 @@ set ::timing_model_view 1
 read_sdc constraints/ttf_top_func.sdc
 write_timing_model -library_name $name -cell_name ttf_top $out/$name.lib
 
+# ABSTRACT
+# The bumps land on the M9 straps, so the straps become the supply pins of the abstract and M9 is left open.
+# M1 to M8 are obstructed over the whole outline. Only the session's copy of the database is changed.
 if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          if {[[$via getTopLayer] getName] eq "M9"} {
+            odb::dbSBox_destroy $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M9"} {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          $pin setPlacementStatus FIRM
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $out/ttf_top.lef
 }
 
 # REPORT
-set text "ttf_top $corner, sign-off parasitics, propagated clock\n"
+set text "ttf_top $corner, sign-off parasitics, propagated clock, no input driver\n"
 foreach clock {clk ring_clk} {
   append text [format "%-9s" $clock] [string map [list default [string tolower $corner]] [clock_arrival_summary $clock]]
 }

@@ -10,7 +10,7 @@ set height [expr {double([$die yMax]) / $dbu}]
 # Each rail has a bump every 50 um in x and y. Both rails share the columns, which are centred on the die, and
 # VSS rows are the VDD rows mirrored about the spine axis, so both rails get the same count and edge distance.
 # The rows start where the rails would come out half a pitch apart, but keep each pad 0.5 um inside the die. On
-# the 240.57 um die that margin decides, and the rails stand 23.6 and 26.4 um apart in y.
+# the 240.30 um die that margin decides, and the rails stand 23.3 and 26.7 um apart in y.
 set bump_pitch 50.0
 set pad_half 8.0
 set edge_min [expr {$pad_half + 0.5}]
