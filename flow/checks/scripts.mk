@@ -20,7 +20,7 @@ SLICE_TOLERANCE_ROWS ?= 2
 IR_LIMIT ?= 2.0
 
 OWN_TARGETS := check-scan-shift check-xprop check-flat-timing check-utilization check-channels check-slvt \
-  check-slice check-ir check-list-tag
+  check-slice check-ir check-list-tag check-tile-store
 
 .PHONY: signoff-scripts check-faults-scripts $(OWN_TARGETS)
 
@@ -134,6 +134,12 @@ check-ir:
 check-list-tag:
 	$(OWN_CHECK) list-tag -- flow/checks/list_tag.sh
 
+# TILE STORE MUTANTS
+# The two tile mutants that survive the bench, a slot gate on the inverted clock and a store write without its
+# valid and kind terms, are proved to reach no counted triplet under the replay bus rule.
+check-tile-store:
+	$(OWN_CHECK) tile-store -- flow/checks/tile_store.sh
+
 # BAD INPUTS
 # Each script must fail on its own bad input with its own message.
 FAULT_WORK := $(OWN_WORK)/faults
@@ -180,3 +186,7 @@ check-faults-scripts: $(FLAT_INPUTS)
 	  --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over_limit.json --limit $(IR_LIMIT)
 	CHECK_WORK=$(FAULT_WORK)/list_tag $(FAULT_CHECK) "changes an output under the tau port rule" tag-stored-inverted -- \
 	  flow/checks/list_tag.sh tests/faults/tag_stored_inverted.sed
+	CHECK_WORK=$(FAULT_WORK)/tile_store_slot $(FAULT_CHECK) "a neighbour slot is read in its write cycle" \
+	  list-closing-early -- flow/checks/tile_store.sh tests/faults/list_closing_early.sed
+	CHECK_WORK=$(FAULT_WORK)/tile_store_store $(FAULT_CHECK) "the mutated store write reaches a counted triplet" \
+	  enumerate-start-early -- flow/checks/tile_store.sh tests/faults/enumerate_start_early.sed
