@@ -5,7 +5,9 @@ The plan was reviewed by reading, before design work, against the
 requirements. The findings below were fixed in the plan. A second
 reading of the plan, also without runs, raised cases R1 to R4, which are
 settled in the specification. Each row names the test or run that covers
-it. Bench runs are the plusargs entries of designs/ttf_top.json; their
+it. The release run r13 rebuilt both levels from a clean checkout with
+the same layouts as r12 and r12c, so a row that names r12 or r12c holds
+for the released design too. Bench runs are the plusargs entries of designs/ttf_top.json; their
 results are in runs/.
 
 Findings
@@ -46,9 +48,9 @@ Findings
      - serious
      - Clocks, raw resets, ``scan_en`` and ``scan_mode`` are not registered
        and go out on buffer trees.
-     - ``shift`` mode timing at both levels (whole ``signoff`` runs, r09
-       and r10, shift met); scan shift simulation of the routed tile and
-       the routed top, every chain (r10).
+     - ``shift`` mode timing at both levels (whole ``signoff`` runs, shift
+       met, r13); scan shift simulation of the routed tile and the routed
+       top, every chain (r13).
    * - 4
      - An early or one-sided ``last`` is not caught; replays overlap, or two
        events merge in one slot.
@@ -86,18 +88,19 @@ Findings
      - serious
      - The top's own trunk to the tile clock pins, with the spine registers
        on taps delayed by each tile's measured insertion.
-     - Tile pins against their facing registers on the routed top (r10:
-       2.5 to 44.4 ps at SS, seven tiles over 20 ps, open); flat timing
-       across the hierarchy at SS and FF (r10: hold -1.7 ps at FF behind
-       ``u_tile_9``, open).
+     - Tile pins against their facing registers on the routed top (r13:
+       6.1 to 22.5 ps at SS, ``u_tile_10`` over 20 ps, open after three
+       attempts, signoff/pending); flat timing across the hierarchy at SS
+       and FF (r13: setup +2.4 ps at SS, hold +4.8 ps at FF, met).
    * - 9
      - One feed point per 50 um bump gives 1.7 to 2.0% drop, over the top's
        1.5% share.
      - serious
      - Each bump is modelled as points along the M9 straps under its pad,
        with a bump over each SRAM block.
-     - ``signoff`` ir at both levels and the IR sum script (r08); the tile
-       drops 0.36% (r09), the top 5.27% VDD and 9.35% VSS (r10, open).
+     - ``signoff`` ir at both levels and the IR sum script: the tile drops
+       0.34% VDD and 0.36% VSS, the top 1.42% and 1.11%, the sum 1.77% and
+       1.47% (r13).
    * - 10
      - The tile outline leaves no room for the tree and repair; 60 x 97 um
        ends at 66 to 75%.

@@ -43,8 +43,10 @@ port                 dir  width  clock       meaning
 
 Chains 0 to 3 are on ``clk`` and run through the top's core registers and
 through the matching chain of every tile, in spine order. Chain 4 is on
-``ring_clk``. In the RTL ``scan_out`` is driven low and the chains are
-stitched by the flow.
+``ring_clk``. In the RTL the tiles' chains are joined in spine order and
+``scan_out`` is driven low. The flow stitches the top's own ``clk`` flops
+after ``u_tile_11`` and the ``ring_clk`` flops into chain 4, and drives
+``scan_out``. The chain lengths are given in the plan (Test).
 
 Track word
 ~~~~~~~~~~

@@ -282,10 +282,17 @@ Top
 
 The die is 2:1. Two mirrored rows of six tiles lie along a horizontal
 spine: the upper row R0 with its pins on its bottom edge, the lower row
-MX, so every tile faces the spine. With 4 um channels, a spine of about
-26 um, a 48 um west strip for the SRAMs and an east strip for the
-arbiter and the tau registers, the 65.99 x 105.57 um tile gives a die of
-481.14 x 240.57 um, with a 48.05 um west strip and a 27.27 um spine.
+MX, so every tile faces the spine. The die is sized from at least 48 um
+of west strip for the SRAMs, a 27 um spine, 4 um channels, a 6 um east
+strip for the tau output buffers and a 1.08 um core margin, and is then
+kept at exactly 2:1 on whole rows, the spare width going to the west
+strip. With the 65.99 x 105.57 um tile, the die is 480.60 x 240.30 um
+(115,488 um^2, against the 116,200 um^2 goal), with a 56.52 um west
+strip, a 27.00 um spine and a 6.01 um east strip (r12c).
+Timing-driven placement keeps the arbiter and the east end of the
+collection chain in the spine beside the last tile column, so an east
+strip of 15 um stayed nearly empty in r10c and gave its 9 um to the
+west strip (r11).
 
 Tile k takes seed rank k. Rank 0 sits at the east end, next to the
 arbiter and the tau registers: tile k is in column 5 - k/2 counted from
@@ -513,3 +520,15 @@ commit     change and reason
            unchanged. Synthesis gives 6,601 registers and 26,268 cells
            against 6,853 and 26,901, and every bench run passes (r11).
 =========  ====================================================================
+
+Release
+-------
+
+Release 1.0 is the commit that adds runs/r13_release.rst. Both levels were rebuilt from a
+clean checkout by ``make signoff`` at 8 threads, with the same layouts as
+r12 and r12c, and pass their whole ``signoff`` runs and ``signoff run
+--release`` at both levels. Every own script passes. The hand-off views
+come from ``make handoff`` on the same build (runs/r13_release.rst), and
+doc/integration.rst describes them. One target of this plan is missed:
+the registers that face ``u_tile_10`` are 22.5 ps after its clock pin
+plus insertion at SS, against 20 ps (Clocks above).

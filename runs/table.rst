@@ -37,5 +37,7 @@ r12  ttf_tile  routed, 8 threads             0 (+20.8)  0         +10.8   0     
 r12  ttf_top   detailed route, r12a                                       0         344                      r12_closure.rst
 r12  ttf_top   routed, r12b                  -8.5       -22.5     +0.4    0         0    115,488 um^2 die    r12_closure.rst
 r12  ttf_top   ECO, r12c                     0 (+2.4)   0         +4.8    0         0    115,488 um^2 die    r12_closure.rst
+r13  ttf_tile  release, clean checkout       0 (+20.8)  0         +10.8   0         0    6,966.4 um^2 die    r13_release.rst
+r13  ttf_top   release, clean checkout       0 (+2.4)   0         +4.8    0         0    115,488 um^2 die    r13_release.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
 
