@@ -524,7 +524,7 @@ commit     change and reason
 Release
 -------
 
-Release 1.0 is the commit that adds runs/r13_release.rst. Both levels were rebuilt from a
+Release 1.0 is commit bb79e53, which adds runs/r13_release.rst. Both levels were rebuilt from a
 clean checkout by ``make signoff`` at 8 threads, with the same layouts as
 r12 and r12c, and pass their whole ``signoff`` runs and ``signoff run
 --release`` at both levels. Every own script passes. The hand-off views

@@ -9,7 +9,7 @@ fba4e92 are the hand-off target, the proof and its bad inputs, a
 comment in flow/top/bumps.tcl and a line of the Makefile that includes
 the hand-off target. No stage input changed, so every stage of the flow
 was kept from the first clone (the same build folder was used).
-Release 1.0 is the commit that adds this record. It differs from
+Release 1.0 is commit bb79e53, which adds this record. It differs from
 ca90a11 only in README.rst, doc/ and runs/.
 
 Flow
