@@ -59,7 +59,7 @@ bits       field    format
 [38:27]    eta      signed, 2 pi/4096 per LSB
 [48:39]    z0       signed, 1 LSB
 [49]       charge   0 for +1, 1 for -1
-[53:50]    quality  unsigned, stored but not used
+[53:50]    quality  unsigned, stored; bit 53 gates seeding under the cut
 [63:54]    zero     ignored on input
 =========  =======  =============================================
 
@@ -171,20 +171,29 @@ the flag says so.
 
 The configuration fields in the ring register are:
 
-===========  =================  ======================================================
-bits         field              use
-===========  =================  ======================================================
-[14:0]       ``seed_pt_min``    a track is a seed candidate if pT >= this
-[32:15]      ``cone_r2``        neighbour if dR^2 <= this and the z window holds
-[50:33]      ``annulus_r2``     isolation if cone_r2 < dR^2 <= this and the z window holds
-[60:51]      ``dz_max``         z window: abs(z0 - z0 of the seed) <= this
-[78:61]      ``overlap_r2``     arbiter: seeds are near if dR^2 <= this
-[110:79]     ``m2_min``         m^2 window, low end (inclusive)
-[142:111]    ``m2_max``         m^2 window, high end (inclusive)
-[174:143]    ``pt2_min``        pT^2 window, low end (inclusive)
-[206:175]    ``pt2_max``        pT^2 window, high end (inclusive)
-[207]        reserved           written as 0, ignored
-===========  =================  ======================================================
+===========  ====================  ======================================================
+bits         field                 use
+===========  ====================  ======================================================
+[14:0]       ``seed_pt_min``       a track is a seed candidate if pT >= this
+[32:15]      ``cone_r2``           neighbour if dR^2 <= this and the z window holds
+[50:33]      ``annulus_r2``        isolation if cone_r2 < dR^2 <= this and the z window holds
+[60:51]      ``dz_max``            z window: abs(z0 - z0 of the seed) <= this
+[78:61]      ``overlap_r2``        arbiter: seeds are near if dR^2 <= this
+[110:79]     ``m2_min``            m^2 window, low end (inclusive)
+[142:111]    ``m2_max``            m^2 window, high end (inclusive)
+[174:143]    ``pt2_min``           pT^2 window, low end (inclusive)
+[206:175]    ``pt2_max``           pT^2 window, high end (inclusive)
+[207]        ``seed_quality_cut``  seed candidates need quality >= 8 if 1 (new in 1.1)
+===========  ====================  ======================================================
+
+Bit 207 is ``seed_quality_cut``. It was reserved and written as 0 up to
+release 1.0, and with it at 0 every output is that of 1.0. While it is 1
+in the copy that an event is tagged with, a track is a seed candidate
+only if pT >= ``seed_pt_min`` and bit 53 of its word is 1 (quality 8 or
+more). Neighbours and isolation take every stored track as before. Like
+bits 0 to 206, the shadow takes bit 207 only on an accepted update, so a
+capture, which clears ring bits [207:35], leaves the cut in the shadow,
+and a reload after a core reset carries it.
 
 The status word loaded by ``ring_capture`` is:
 

@@ -10,17 +10,25 @@ HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_OPENROAD = env TILE_DONT_USE='$(TILE_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) \
   openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash
 
+# Each level's database and whole signoff run. An ECO hands off its own top with the same tile.
+HANDOFF_TOP_TARGET ?= top-final
+HANDOFF_DB_ttf_tile = $(TILE_FINAL_DB)
+HANDOFF_DB_ttf_top = $(TOP_FINAL_DB)
+HANDOFF_SIGNOFF_ttf_tile = $(TILE_SIGNOFF)
+HANDOFF_SIGNOFF_ttf_top = $(TOP_SIGNOFF)
+
 .PHONY: handoff handoff-folders handoff-top-views handoff-sdc handoff-copies handoff-slice handoff-model
 
 handoff: handoff-top-views handoff-sdc handoff-copies handoff-slice handoff-model
-	python3 flow/handoff/manifest.py $(HANDOFF) --tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF)
+	python3 flow/handoff/manifest.py $(HANDOFF) --tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --tile-database $(TILE_FINAL_DB) --top-database $(TOP_FINAL_DB)
 
 handoff-folders:
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF)/model $(HANDOFF_STAMPS) $(HANDOFF)/logs
 
 # TOP TIMING MODEL AND LEF
 # One corner a session, since several corners loaded together give the fast view the slow clock arrivals.
-handoff-top-views: handoff-folders top-final
+handoff-top-views: handoff-folders $(HANDOFF_TOP_TARGET)
 	for corner in SS FF; do \
 	  name=$(HANDOFF_TOP)/ttf_top_$$(echo $$corner | tr A-Z a-z); \
 	  views="-o $$name.lib -o $$name.rpt"; \
@@ -34,11 +42,12 @@ handoff-top-views: handoff-folders top-final
 	done
 
 # CONSTRAINTS BY MODE
-handoff-sdc: handoff-folders top-final
+handoff-sdc: handoff-folders $(HANDOFF_TOP_TARGET)
 	for level in ttf_tile ttf_top; do \
 	  for mode in func shift; do \
-	    database=build/$$level/final.odb; \
-	    spef=build/signoff/$$level/parasitics/SS.spef; \
+	    database=$$(test $$level = ttf_top && echo $(HANDOFF_DB_ttf_top) || echo $(HANDOFF_DB_ttf_tile)); \
+	    signoff=$$(test $$level = ttf_top && echo $(HANDOFF_SIGNOFF_ttf_top) || echo $(HANDOFF_SIGNOFF_ttf_tile)); \
+	    spef=$$signoff/parasitics/SS.spef; \
 	    $(STAGE) $(HANDOFF_STAMPS)/sdc_$${level}_$$mode.stamp -o $(HANDOFF)/$$level/$${level}_$$mode.sdc \
 	      $$database $$spef $(TILE_VIEW_FILES) flow/handoff/write_sdc.tcl flow/top/corners.tcl flow/common/tile.tcl \
 	      $(sort $(wildcard constraints/$${level}_*.sdc)) -- \
@@ -50,13 +59,15 @@ handoff-sdc: handoff-folders top-final
 
 # DATABASES, GDS, NETLISTS, PARASITICS AND TILE VIEWS
 # The tile's LEF and Liberty are the views that the top was built and signed off with.
-handoff-copies: handoff-folders top-final
+handoff-copies: handoff-folders $(HANDOFF_TOP_TARGET)
 	for level in ttf_tile ttf_top; do \
-	  cp build/$$level/final.odb $(HANDOFF)/$$level/$$level.odb && \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/signoff/$$level/parasitics/SS.spef $(HANDOFF)/$$level/$${level}_ss.spef && \
-	  cp build/signoff/$$level/parasitics/FF.spef $(HANDOFF)/$$level/$${level}_ff.spef || exit 1; \
+	  folder=$$(dirname $$(test $$level = ttf_top && echo $(HANDOFF_DB_ttf_top) || echo $(HANDOFF_DB_ttf_tile))); \
+	  signoff=$$(test $$level = ttf_top && echo $(HANDOFF_SIGNOFF_ttf_top) || echo $(HANDOFF_SIGNOFF_ttf_tile)); \
+	  cp $$folder/final.odb $(HANDOFF)/$$level/$$level.odb && \
+	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $$signoff/parasitics/SS.spef $(HANDOFF)/$$level/$${level}_ss.spef && \
+	  cp $$signoff/parasitics/FF.spef $(HANDOFF)/$$level/$${level}_ff.spef || exit 1; \
 	done
 	cp $(TILE_VIEWS)/ttf_tile.lef $(TILE_VIEWS)/ttf_tile_ss.lib $(TILE_VIEWS)/ttf_tile_ff.lib \
 	  $(TILE_VIEWS)/ttf_tile_ss.rpt $(TILE_VIEWS)/ttf_tile_ff.rpt $(HANDOFF_TILE)/

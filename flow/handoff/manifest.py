@@ -52,7 +52,10 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--tile-signoff", type=pathlib.Path, required=True)
     parser.add_argument("--top-signoff", type=pathlib.Path, required=True)
+    parser.add_argument("--tile-database", default="build/ttf_tile/final.odb")
+    parser.add_argument("--top-database", default="build/ttf_top/final.odb")
     args = parser.parse_args()
+    databases = {"ttf_tile": args.tile_database, "ttf_top": args.top_database}
     errors = []
 
     # SIGN-OFF RUNS
@@ -66,9 +69,9 @@ def main():
             continue
         run = json.loads(report.read_text())
         verdicts[level] = run.get("verdict", "none")
-        judged = run.get("inputs", {}).get(f"build/{level}/final.odb")
+        judged = run.get("inputs", {}).get(databases[level])
         if judged is None:
-            errors.append(f"{level}: the signoff run in {signoff} names no build/{level}/final.odb")
+            errors.append(f"{level}: the signoff run in {signoff} names no {databases[level]}")
         elif handed.is_file() and judged != digest(handed):
             errors.append(f"{level}: the signoff run in {signoff} judged another database than {handed}")
 
