@@ -22,14 +22,18 @@ def tcl(command):
 with open(f"{build}/changed_nets.txt") as handle:
     changed = [name for name in handle.read().split("\n") if name]
 
-# Held nets that an earlier attempt's violations named are routed again with the changed ones.
+# Held nets that sign-off named (eco/route_again.txt) or an earlier attempt's violations named are routed again
+# with the changed ones.
 released_file = f"{build}/3_route_released.txt"
-released = []
+with open("eco/route_again.txt") as handle:
+    released = [line.strip().replace("[", "\\[").replace("]", "\\]") for line in handle
+                if line.strip() and not line.startswith("#")]
 if os.path.exists(released_file):
     with open(released_file) as handle:
-        released = [name for name in handle.read().split("\n") if name]
-attempt = len(open(f"{build}/3_route_attempts.txt").read().split("\n")) if os.path.exists(
-    f"{build}/3_route_attempts.txt") else 1
+        released += [name for name in handle.read().split("\n") if name]
+attempt = 1
+if os.path.exists(f"{build}/3_route_attempts.txt"):
+    attempt += open(f"{build}/3_route_attempts.txt").read().count("in the scratch route")
 routed = changed + released
 
 # PLACED ECO DATABASE
@@ -116,11 +120,12 @@ def reported_nets(report):
 
 report = f"{build}/reports/3_route_drc_{attempt}.rpt"
 tcl("global_route -allow_congestion")
+tcl(f"write_guides {build}/3_route_candidate.guide")
 tcl(f"detailed_route -output_drc {report} -droute_end_iter {iterations} -verbose 1")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 with open(f"{build}/3_route_attempts.txt", "a") as handle:
-    handle.write(f"attempt {attempt}: {len(routed)} nets routed, {violations} violations\n")
-log(f"attempt {attempt}: {len(routed)} nets routed, {violations} violations")
+    handle.write(f"attempt {attempt}: {len(routed)} nets routed, {violations} violations in the scratch route\n")
+log(f"attempt {attempt}: {len(routed)} nets routed, {violations} violations in the scratch route")
 if violations:
     held_in_report = sorted(name for name in reported_nets(report)
                             if block.findNet(name) is not None and block.findNet(name).isSpecial()
@@ -232,11 +237,6 @@ for name in routed:
 if missing:
     sys.exit(f"nets left unrouted: {missing}")
 
-odb.write_db(main_db, f"{build}/3_route.odb.partial")
-os.replace(f"{build}/3_route.odb.partial", f"{build}/3_route.odb")
-with open(f"{build}/3_route.rpt", "w") as handle:
-    handle.write(f"ECO 1 route: {len(changed)} changed nets and {len(released)} nets that the router reported "
-                 f"routed in a scratch session, every other net held, {violations} routing violations\n")
-    handle.write(open(f"{build}/3_route_attempts.txt").read())
-    handle.write("".join(f"reported: {name}\n" for name in released))
-log("done")
+# The candidate goes to the check on the whole database, eco/route_check.tcl.
+odb.write_db(main_db, f"{build}/3_route_candidate.odb")
+log(f"candidate written with {len(routed)} nets routed again")

@@ -24,8 +24,10 @@ except = ["u_config_ring/transfer_data[207]$_DFF_P_", "u_config/g_copy[0].copy_q
 reason = "the three new flops of the cut are new sinks of existing clock leaves"
 
 # ECO TARGETS
-# Set from the estimate before the ECO was run: three flops, two inverters that the flops' inverted outputs need,
-# the select and the two candidate gates, with two hold buffers in reserve. Twenty-three nets change at their pins.
+# Cells were set from the estimate before the ECO was run: three flops, two inverters that the flops' inverted
+# outputs need, the select and the two candidate gates, with two hold buffers in reserve. Nets: the 23 that
+# change at their pins and the 9 held nets that the routing check of r14c named beside the new cells, with room
+# for a few more that the router reports.
 [[goal]]
 figure = "cells_added"
 max = 10
@@ -36,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 40
 
 [[mode]]
 name = "func"
