@@ -44,9 +44,9 @@ eco-synth: eco-source tile-abstract
 	    && cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_BUILD)/1_synth.v"
 
 # PLACEMENT ON THE RELEASED DATABASE
-# The new cells go on filler next to their pins, and the changed nets lose their wires.
-# The scratch route depends on the thread count, so the ECO's is fixed.
-ECO_THREADS ?= 6
+# The new cells go on filler next to their pins, and the changed nets get new guides.
+# The route depends on the thread count, so the ECO's is fixed.
+ECO_THREADS ?= 8
 ECO_OPENROAD := env TILE_BUILD=$(ECO_BUILD) TILE_DONT_USE='$(TOP_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYERS) \
   openroad -threads $(ECO_THREADS) -exit -no_init -no_splash
 ECO_INPUTS := flow/common/tile.tcl flow/top/corners.tcl $(TOP_CORNER_VIEWS)
@@ -55,34 +55,15 @@ eco-place: eco-synth top-final
 	@mkdir -p $(ECO_BUILD)/logs
 	$(TOP_STAGE) $(ECO_BUILD)/stamps/place.stamp -o $(ECO_BUILD)/2_place.odb -o $(ECO_BUILD)/2_place.rpt \
 	  -o $(ECO_BUILD)/changed_nets.txt $(ECO_START) eco/place.tcl $(ECO_INPUTS) -- \
-	  env ECO_START=$(ECO_START) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/place.log eco/place.tcl
+	  env ECO_START=$(ECO_START) TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/place.log eco/place.tcl
 
-# DETAILED ROUTE OF THE CHANGED NETS
-# In a scratch session every other net is held as fixed special wiring, and the new wires are copied back into a
-# candidate database, which the router's first pass then checks whole. Each attempt stops after
-# ECO_ROUTE_ITERATIONS, and the held nets that either step names in violations are routed again in the next.
-ECO_ROUTE_ATTEMPTS ?= 4
-ECO_ROUTE_ITERATIONS ?= 12
-
-ECO_ROUTE_RUN := env TILE_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_THREADS=$(ECO_THREADS) $(TOP_LAYERS) \
-  TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-  openroad -python -threads $(ECO_THREADS) -exit -no_init -no_splash
-ECO_ROUTE_CHECK := env TILE_BUILD=$(ECO_BUILD) openroad -threads $(ECO_THREADS) -exit -no_init -no_splash
-
-# Exit code 3 asks for another attempt with the nets that were named.
+# DETAILED ROUTE
 eco-route: eco-place
 	@mkdir -p $(ECO_BUILD)/reports
 	$(TOP_STAGE) $(ECO_BUILD)/stamps/route.stamp -o $(ECO_BUILD)/3_route.odb -o $(ECO_BUILD)/3_route.rpt \
-	  $(ECO_BUILD)/2_place.odb $(ECO_BUILD)/changed_nets.txt eco/route.py eco/route_check.tcl eco/route_again.txt \
-	  $(TILE_VIEWS)/ttf_tile.lef -- \
-	  sh -c 'rm -f $(ECO_BUILD)/3_route_released.txt $(ECO_BUILD)/3_route_attempts.txt; \
-	    for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	      $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/logs/route_$$attempt.log eco/route.py; status=$$?; \
-	      if [ $$status = 0 ]; then \
-	        $(ECO_ROUTE_CHECK) -log $(ECO_BUILD)/logs/route_check_$$attempt.log eco/route_check.tcl; status=$$?; \
-	      fi; \
-	      [ $$status = 3 ] || exit $$status; \
-	    done; echo "eco-route: violations left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1'
+	  $(ECO_BUILD)/2_place.odb eco/route.tcl $(ECO_INPUTS) -- \
+	  env TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/route.log eco/route.tcl
 
 # FINAL DATABASE, GDS, REPORTS AND PICTURE
 # The release's own scripts, on the ECO's folder

@@ -155,6 +155,14 @@ proc inverted_net {net prefix} {
   return ""
 }
 
+# The incremental global route starts from the database as it is, before any edit, so that only the changed nets
+# get new guides and every other net keeps the guides that 1.0 was routed in.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # NEW CELLS
 # Flops take the names that synthesis of the patched RTL gives them, so that equivalence pairs them with its
 # registers. Their flavour follows the configuration's other flops.
@@ -471,13 +479,13 @@ if {[llength $moved]} {
   error "cells moved or resized: $moved"
 }
 
-# WIRES OF THE CHANGED NETS
-# Only the changed nets lose their wires. The route stage routes them again.
+# GLOBAL ROUTE OF THE CHANGED NETS
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_route -end_incremental
 save_stage $build/2_place.odb
 
 set names [lsort [lmap net $changed {$net getName}]]
