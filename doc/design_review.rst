@@ -364,3 +364,79 @@ before the routed run. Cases K1 to K5 came from that reading.
      - The text now gives the top's 6,116 flops, 1,529 a chain, and
        13,445 flops a chain.
      - Scan report and scan shift simulation of the routed top (r12).
+
+Seed quality cut (ECO 1)
+------------------------
+
+The change after release 1.0 was reviewed by reading, with the
+requirements, the plan's section on ECO 1 and the released
+specification. The rows name the ECO's runs (r14, runs/r14_eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A shadow bit without an enable follows ring bit 207. After a
+       capture, which clears ring bits [207:35], a core reset alone
+       reloads both copies without the cut, and the status does not show
+       it.
+     - serious
+     - The shadow takes bit 207 only on an accepted update, on its own
+       clock gate with bits 0 to 206.
+     - Bench run ``core_reset``: the cut is loaded, status is captured,
+       the core alone is reset, and the reloaded copy must still cut.
+       A copy of the patched RTL with the bit ungated fails this run
+       (r14).
+   * - E2
+     - A term after the 15-bit pT comparator lengthens the sorter's
+       insertion path by a gate at SS, and repair confined to the
+       changed nets cannot win it back. Bit 53 gains a load.
+     - serious
+     - The term joins the flop-driven acceptance term of each stream,
+       ahead of the comparator. Slack at the sorter's endpoints and at
+       bit 53's loads was read on 1.0 before the targets were set.
+     - ECO run: the endpoints before and after (``make eco-before``,
+       ``make eco-report``), setup and hold at SS and FF in the ECO's
+       whole ``signoff`` run (r14).
+   * - E3
+     - The routed 1.0 database is filled, so legalizing new cells moves
+       placed ones, and removed filler shows in the frozen comparison.
+     - serious
+     - Filler is removed only under the new cells, which go on runs of
+       filler next to their pins, and the gaps are filled again. Filler
+       is exempt in [frozen] with its reason, and the cells-added target
+       counts functional cells.
+     - The ECO's ``frozen`` check: placement, clock tree, pins, pin
+       order and outline kept (r14).
+   * - E4
+     - Every bench run writes bit 207 as 0, so a design that reads copy
+       0's bit, or the current copy's instead of the tagged one, passes,
+       and E1 goes unseen.
+     - serious
+     - Bench run ``config`` sets the cut in one copy and clears it in the
+       other while events of both are in flight, with a high-pT track of
+       quality below 8 and tracks of 8 or more; ``core_reset`` carries
+       E1's sequence; every other run keeps bit 207 at 0 and gives 1.0's
+       lists.
+     - The ECO's bench and mutants on the patched copy; copies of the
+       patched RTL that read copy 0's bit, or the current copy's, fail
+       ``config`` and ``core_reset`` (r14).
+   * - E5
+     - New flops named otherwise than synthesis of the patched RTL names
+       them leave unmatched state points in equivalence.
+     - minor
+     - The ECO names its three flops as synthesis does
+       (``u_config_ring/transfer_data[207]``,
+       ``u_config/g_copy[0].copy_q[207]``,
+       ``u_config/g_copy[1].copy_q[207]``).
+     - The ECO's ``equiv`` against the synthesized patched RTL (r14).
+
+One point raised was not a fault: new flops outside the crossing
+exceptions. The ring-to-core bounds are written clock to clock, so a new
+flop on either clock is covered.

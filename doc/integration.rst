@@ -312,6 +312,10 @@ chain    shift clock   flops                                     ports
 4        ``ring_clk``  473                                       ``scan_in[4]``, ``scan_out[4]``
 =======  ============  ========================================  ================================
 
+In release 1.1 the three flops of ECO 1 lengthen chains 0, 1 and 4 by
+one flop each: 13,446, 13,446, 13,445, 13,445 and 474 (r14). A full
+load of chains 0 to 3 then takes 13,446 shift cycles.
+
 Chain c runs from ``scan_in[c]`` through chain c of ``u_tile_10``, 8, 6,
 4, 2, 0 and then 1, 3, 5, 7, 9, 11, and then through the top's ``clk``
 flops to ``scan_out[c]``.
@@ -378,6 +382,13 @@ the sign-off verdict of each level.
   reference pins, so they serve timing with the netlist.
 - The platform has no SRAM layout, so the GDS holds an empty
   ``fakeregfile_128x64`` cell at each of the eight places.
+
+Release 1.1's views come from ``make eco-handoff`` into
+build/handoff_eco1/: the top's from the ECO's database and its whole
+sign-off run, the tile's the same as 1.0's. The outline, pins, pin
+order, supplies and clock tree of 1.0 are kept (the ECO's frozen check),
+so the LEF and the integration figures above hold for 1.1. A host that
+writes bit 207 as 0 sees 1.0's behaviour.
 
 Estimates
 ~~~~~~~~~

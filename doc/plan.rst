@@ -22,8 +22,10 @@ For each good event:
 
 1. The tracks are written into the event buffer, one SRAM per sector, and
    the seed sorter keeps the twelve highest-pT tracks with
-   pT >= ``seed_pt_min``. Equal pT goes to the earlier track, and to stream
-   A within a cycle. Dropped tracks are neither stored nor sorted.
+   pT >= ``seed_pt_min``. While ``seed_quality_cut`` is set in the event's
+   copy (new in 1.1), a track must also have quality 8 or more. Equal pT
+   goes to the earlier track, and to stream A within a cycle. Dropped
+   tracks are neither stored nor sorted.
 2. Seed k (rank k) goes to tile k. The event is replayed to every tile,
    two tracks a cycle.
 3. Each tile compares every replayed track but its seed with the seed.
@@ -487,7 +489,10 @@ row from east to west. The flow stitches the top's 6,116 ``clk`` flops
 after ``u_tile_11``, in one loop east along the north side of the spine
 and back west along the south side, dealt in turn to chains 0 to 3
 (1,529 each), and ends each chain on ``scan_out[c]``. Each of chains 0 to
-3 holds 13,445 flops (r12). Chain 4 holds the 473 ``ring_clk`` flops. Clock gates are ASAP7 ICG cells behind
+3 holds 13,445 flops (r12). Chain 4 holds the 473 ``ring_clk`` flops. In
+1.1 the ECO puts each new flop after a flop of its own register in that
+flop's chain, so chains 0 to 4 hold 13,446, 13,446, 13,445, 13,445 and
+474 flops (r14). Clock gates are ASAP7 ICG cells behind
 ``ttf_clock_gate``, with the test enable on ``scan_mode``. ``scan_en`` and
 ``scan_mode`` are not registered at the pins, since a scan register there
 would break shift.
@@ -532,3 +537,49 @@ come from ``make handoff`` on the same build (runs/r13_release.rst), and
 doc/integration.rst describes them. One target of this plan is missed:
 the registers that face ``u_tile_10`` are 22.5 ps after its clock pin
 plus insertion at SS, against 20 ps (Clocks above).
+
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 adds ``seed_quality_cut`` (ring bit 207, Function above and
+the interface) as an ECO on release 1.0's routed and filled top. The
+released RTL and flow are unchanged, so ``make signoff`` still rebuilds
+1.0 first. eco/seed_quality_cut.patch changes the RTL, the C model, the
+cases and the bench, and ``make eco`` applies it to a copy in
+build/eco1/source. The tile is 1.0's.
+
+The RTL change is three flops, a select and two gates. The shadow and
+both core copies grow to 208 bits on their existing clock gates, the
+event's tag selects the copy's bit as it selects ``seed_pt_min``, and
+the term (cut off, or bit 53 of the registered track word) joins each
+stream's acceptance term ahead of the pT comparator. The layout change,
+by eco/place.tcl and eco/route.tcl:
+
+- Each new flop sits beside the flop of its own register that is
+  nearest to the logic it joins, on that flop's clock leaf and scan
+  enable, and follows it in its scan chain. Registers are spread over
+  regions on clones of their gates, so the shadow bit sits by the ring's
+  bit 207 and the copy bits by the field selects in the west strip.
+- The flops give inverted outputs, so two inverters keep the polarity
+  that synthesis gives, and the select is an AO22 on the inverted frame
+  tag that the field selects already use.
+- Every new cell goes on the nearest run of filler next to its pins.
+  Only the filler under it is removed, and no placed cell moves. The
+  route stage then takes out all filler, since the release was routed
+  without it, and the final stage fills again.
+- The changed nets get new guides from an incremental global route, and
+  every signal wire is routed again inside the guides, as the release's
+  own ECO stage does. A route of the changed nets alone was tried three
+  ways and left violations each time (r14): the router on the routed
+  database stops on an untouched pin (DRT-1231), and a scratch session
+  that holds the other nets as fixed wiring checks no corner spacing
+  against them, so each net routed again brought new corner spacings
+  beside it. The nets-rerouted target is therefore missed and stands in
+  signoff/pending.
+
+The ECO's targets were set from 1.0's slack before it was run: eight
+functional cells with two hold buffers in reserve, no cell moved, and
+the 23 changed nets routed again with room for those that the router
+reports (40). Its own sign-off configuration (signoff/ttf_top_eco1.toml)
+takes the locked limits of ``ttf_top`` and a [frozen] table against
+1.0's database. runs/r14_eco1.rst has the figures.

@@ -39,5 +39,10 @@ r12  ttf_top   routed, r12b                  -8.5       -22.5     +0.4    0     
 r12  ttf_top   ECO, r12c                     0 (+2.4)   0         +4.8    0         0    115,488 um^2 die    r12_closure.rst
 r13  ttf_tile  release, clean checkout       0 (+20.8)  0         +10.8   0         0    6,966.4 um^2 die    r13_release.rst
 r13  ttf_top   release, clean checkout       0 (+2.4)   0         +4.8    0         0    115,488 um^2 die    r13_release.rst
+r14  ttf_top   ECO 1, r14a, DRT-1231                                                                          r14_eco1.rst
+r14  ttf_top   ECO 1, r14b                   -459.1     -44,512   +4.8              0    115,488 um^2 die    r14_eco1.rst
+r14  ttf_top   ECO 1, r14c, 13 rule misses   0 (+2.4)   0         +4.8              13   115,488 um^2 die    r14_eco1.rst
+r14  ttf_top   ECO 1, r14e, 7 rule misses                                            7    115,488 um^2 die    r14_eco1.rst
+r14  ttf_top   ECO 1, r14f, whole route      0 (+1.6)   0         +5.3              0    115,488 um^2 die    r14_eco1.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
 
