@@ -115,12 +115,14 @@ eco-before: top-final
 	done
 
 # SIGN-OFF OF THE ECO
-# The whole run on the ECO's database, then the project's own scripts on it. The two proofs of 1.0's mutant
-# survivors (list tag, tile store) read the released RTL and stay with release 1.0.
+# The whole run on the ECO's database, then the project's own scripts on it. The list-tag proof of the mutant that
+# survives the patched copy's bench runs on the patched RTL; the tile-store proof reads the tile, which the ECO
+# leaves as released.
 ECO_SIGNOFF := build/signoff/ttf_top-eco1
 ECO_OWN_TARGETS := check-scan-shift check-xprop check-flat-timing check-utilization check-channels check-slvt \
-  check-slice check-ir
+  check-slice check-ir check-list-tag
 ECO_OWN := TOP_FINAL_NETLIST=$(ECO_BUILD)/final.v TOP_FINAL_DB=$(ECO_BUILD)/final.odb TOP_SIGNOFF=$(ECO_SIGNOFF) \
+  TOP_SIGNOFF_NAME=ttf_top-eco1 LIST_TAG_RTL=$(ECO_SOURCE)/rtl LIST_TAG_DEFINES='-D SEED_QUALITY_CUT' \
   XPROP_RTL=$(ECO_SOURCE)/rtl XPROP_CASE=$(ECO_SOURCE)/tests/cases/workload OWN_WORK=build/own_checks_eco1 \
   OWN_TARGETS="$(ECO_OWN_TARGETS)"
 
@@ -138,4 +140,5 @@ eco-signoff:
 # The top's views come from the ECO's database and its whole run; the tile's are 1.0's.
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco1 HANDOFF_TOP_TARGET=eco-final \
-	  TOP_FINAL_DB=$(ECO_BUILD)/final.odb TOP_SIGNOFF=$(ECO_SIGNOFF)
+	  TOP_FINAL_DB=$(ECO_BUILD)/final.odb TOP_SIGNOFF=$(ECO_SIGNOFF) \
+	  HANDOFF_MODEL_TARGET=eco-cases HANDOFF_MODEL_SOURCE=$(ECO_SOURCE)/model HANDOFF_MODEL_BUILD=$(ECO_BUILD)/model

@@ -55,13 +55,17 @@ def main():
     parser.add_argument("--tile", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    # A variant's run (such as an ECO's) carries the variant's name in its report.
+    parser.add_argument("--tile-name", default="ttf_tile")
+    parser.add_argument("--top-name", default="ttf_top")
     arguments = parser.parse_args()
 
     failures = []
     levels = {}
-    for level, path in (("tile", arguments.tile), ("top", arguments.top)):
+    for level, path, name in (("tile", arguments.tile, arguments.tile_name),
+                              ("top", arguments.top, arguments.top_name)):
         try:
-            levels[level] = rail_drops(path, f"ttf_{level}")
+            levels[level] = rail_drops(path, name)
         except ReportError as error:
             failures.append(str(error))
     if failures:

@@ -3,6 +3,9 @@ set -uo pipefail
 
 mutant_edit=${1:-flow/checks/tag_register_mutant.sed}
 work=${CHECK_WORK:-${OWN_WORK:-build/own_checks}/list_tag}
+# The RTL folder: the released one, or an ECO's patched copy with the define that the miter needs for it.
+rtl=${CHECK_RTL:-rtl}
+defines=${CHECK_DEFINES:-}
 
 fail() {
   echo "FAIL list tag: $*"
@@ -16,16 +19,16 @@ mkdir -p "$work"
 
 # MUTANT
 mutant=$work/ttf_collect_chain_mutant.sv
-sed -f "$mutant_edit" rtl/ttf_collect_chain.sv > "$mutant" || fail "sed can't apply $mutant_edit"
+sed -f "$mutant_edit" "$rtl/ttf_collect_chain.sv" > "$mutant" || fail "sed can't apply $mutant_edit"
 grep -q '^module ttf_collect_chain_mutant ' "$mutant" || fail "$mutant_edit did not rename the module"
 if grep -q 'tag_q  <= kept_tag;' "$mutant" || ! grep -q 'tag_stored' "$mutant"; then
-  fail "$mutant_edit no longer reaches the tag register, so rtl/ttf_collect_chain.sv has changed"
+  fail "$mutant_edit no longer reaches the tag register, so $rtl/ttf_collect_chain.sv has changed"
 fi
 
 # The top must read list_tag in ttf_config alone, or the outputs of the miter are not all that the mutant reaches.
-uses=$(grep -cw list_tag rtl/ttf_top.sv)
+uses=$(grep -cw list_tag "$rtl/ttf_top.sv")
 if [ "$uses" -ne 3 ]; then
-  fail "rtl/ttf_top.sv names list_tag on $uses lines, not 3 (declaration, u_collect, u_config), so its readers changed"
+  fail "$rtl/ttf_top.sv names list_tag on $uses lines, not 3 (declaration, u_collect, u_config), so its readers changed"
 fi
 
 # PROOF
@@ -55,19 +58,19 @@ cover: smtbmc yices
 unrestricted: smtbmc yices
 
 [script]
-prove: read_slang --top ttf_list_tag_proof $(echo $sources)
-cover: read_slang --top ttf_list_tag_proof $(echo $sources)
-unrestricted: read_slang -D UNRESTRICTED --top ttf_list_tag_proof $(echo $sources)
+prove: read_slang $defines --top ttf_list_tag_proof $(echo $sources)
+cover: read_slang $defines --top ttf_list_tag_proof $(echo $sources)
+unrestricted: read_slang $defines -D UNRESTRICTED --top ttf_list_tag_proof $(echo $sources)
 prep -top ttf_list_tag_proof
 setundef -zero -init
 
 [files]
-$PWD/rtl/ttf_clock_gate.sv
+$(realpath "$rtl")/ttf_clock_gate.sv
 $PWD/tb/cells/ICGx1_ASAP7_75t_R.sv
-$PWD/rtl/ttf_sync.sv
-$PWD/rtl/ttf_config.sv
-$PWD/rtl/ttf_collect_chain.sv
-$PWD/$mutant
+$(realpath "$rtl")/ttf_sync.sv
+$(realpath "$rtl")/ttf_config.sv
+$(realpath "$rtl")/ttf_collect_chain.sv
+$(realpath "$mutant")
 $PWD/flow/checks/list_tag_proof.sv
 SBY
 

@@ -11,6 +11,7 @@ TILE_FINAL_DB ?= build/ttf_tile/final.odb
 TOP_FINAL_DB ?= build/ttf_top/final.odb
 TILE_SIGNOFF ?= build/signoff/ttf_tile
 TOP_SIGNOFF ?= build/signoff/ttf_top
+TOP_SIGNOFF_NAME ?= ttf_top
 
 # Limits of the specification
 UTILIZATION_LIMIT ?= 0.62
@@ -126,13 +127,15 @@ check-slice:
 # STATIC IR DROP
 check-ir:
 	$(OWN_CHECK) ir -- python3 flow/checks/ir_drop.py --tile $(TILE_SIGNOFF)/report.json \
-	  --top $(TOP_SIGNOFF)/report.json --limit $(IR_LIMIT)
+	  --top $(TOP_SIGNOFF)/report.json --top-name $(TOP_SIGNOFF_NAME) --limit $(IR_LIMIT)
 
 # LIST TAG MUTANT
 # The mutant of u_collect.tag_q that survives the bench is proved to change no output while lists keep their
 # spacing at the tau port.
+LIST_TAG_RTL ?= rtl
+LIST_TAG_DEFINES ?=
 check-list-tag:
-	$(OWN_CHECK) list-tag -- flow/checks/list_tag.sh
+	$(OWN_CHECK) list-tag -- env CHECK_RTL=$(LIST_TAG_RTL) CHECK_DEFINES='$(LIST_TAG_DEFINES)' flow/checks/list_tag.sh
 
 # TILE STORE MUTANTS
 # The two tile mutants that survive the bench, a slot gate on the inverted clock and a store write without its
@@ -184,6 +187,9 @@ check-faults-scripts: $(FLAT_INPUTS)
 	  $(OWN_OPENROAD) flow/checks/slice.tcl
 	$(FAULT_CHECK) "over the 2.0% limit on VDD" ir-over-limit -- python3 flow/checks/ir_drop.py \
 	  --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over_limit.json --limit $(IR_LIMIT)
+	$(FAULT_CHECK) "is the report of ttf_top, not ttf_top-eco1" ir-other-report -- python3 flow/checks/ir_drop.py \
+	  --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over_limit.json --top-name ttf_top-eco1 \
+	  --limit $(IR_LIMIT)
 	CHECK_WORK=$(FAULT_WORK)/list_tag $(FAULT_CHECK) "changes an output under the tau port rule" tag-stored-inverted -- \
 	  flow/checks/list_tag.sh tests/faults/tag_stored_inverted.sed
 	CHECK_WORK=$(FAULT_WORK)/tile_store_slot $(FAULT_CHECK) "a neighbour slot is read in its write cycle" \

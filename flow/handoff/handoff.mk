@@ -80,6 +80,12 @@ handoff-slice: handoff-folders tile-final
 	cp $(HANDOFF)/work/logs/slice.log $(HANDOFF_TILE)/slice_report.txt
 
 # C MODEL
+# The model's sources and the programs built from them. An ECO hands off its patched copy of the model, built and
+# checked against its own cases by HANDOFF_MODEL_TARGET.
+HANDOFF_MODEL_TARGET ?= model
+HANDOFF_MODEL_SOURCE ?= model
+HANDOFF_MODEL_BUILD ?= build/model
 handoff-model: handoff-folders
-	$(MAKE) model
-	cp model/Makefile model/*.c model/*.h model/gen_tables.py build/model/ttf_check build/model/ttf_gen $(HANDOFF)/model/
+	$(MAKE) $(HANDOFF_MODEL_TARGET)
+	cp $(addprefix $(HANDOFF_MODEL_SOURCE)/,Makefile *.c *.h gen_tables.py) \
+	  $(HANDOFF_MODEL_BUILD)/ttf_check $(HANDOFF_MODEL_BUILD)/ttf_gen $(HANDOFF)/model/
