@@ -44,26 +44,54 @@ eco-synth: eco-source tile-abstract
 	    && cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_BUILD)/1_synth.v"
 
 # PLACEMENT ON THE RELEASED DATABASE
-# The new cells go on filler next to their pins, and the changed nets get new guides.
+# The new cells go on filler next to their pins, clear of 1.0's wiring on M1 to M2, which eco/held_shapes.py
+# reads inside ECO_HELD_WINDOW (um, the configuration corner of the west strip, where the new cells' loads are).
 # The route depends on the thread count, so the ECO's is fixed.
 ECO_THREADS ?= 8
 ECO_OPENROAD := env TILE_BUILD=$(ECO_BUILD) TILE_DONT_USE='$(TOP_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) $(TOP_LAYERS) \
   openroad -threads $(ECO_THREADS) -exit -no_init -no_splash
 ECO_INPUTS := flow/common/tile.tcl flow/top/corners.tcl $(TOP_CORNER_VIEWS)
+ECO_HELD_WINDOW := 0 105 45 165
 
 eco-place: eco-synth top-final
 	@mkdir -p $(ECO_BUILD)/logs
+	$(TOP_STAGE) $(ECO_BUILD)/stamps/held.stamp -o $(ECO_BUILD)/held_shapes.txt $(ECO_START) eco/held_shapes.py -- \
+	  openroad -python -exit -no_init -no_splash eco/held_shapes.py $(ECO_START) "$(ECO_HELD_WINDOW)" \
+	    $(ECO_BUILD)/held_shapes.txt
 	$(TOP_STAGE) $(ECO_BUILD)/stamps/place.stamp -o $(ECO_BUILD)/2_place.odb -o $(ECO_BUILD)/2_place.rpt \
-	  -o $(ECO_BUILD)/changed_nets.txt $(ECO_START) eco/place.tcl $(ECO_INPUTS) -- \
+	  -o $(ECO_BUILD)/changed_nets.txt $(ECO_START) $(ECO_BUILD)/held_shapes.txt eco/place.tcl $(ECO_INPUTS) -- \
 	  env ECO_START=$(ECO_START) TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	    ECO_HELD_SHAPES=$(ECO_BUILD)/held_shapes.txt ECO_HELD_WINDOW="$(ECO_HELD_WINDOW)" \
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/place.log eco/place.tcl
 
-# DETAILED ROUTE
+# DETAILED ROUTE OF THE CHANGED NETS
+# eco/route.py routes the changed nets in a scratch session that holds every other net as fixed wiring and copies
+# their wires into a candidate database; eco/route_check.tcl checks it with the router's rule checker. Exit code 3
+# asks for another attempt, with keep-outs at the spots that the check named. Each attempt stops the scratch route
+# after ECO_ROUTE_ITERATIONS.
+ECO_ROUTE_ATTEMPTS ?= 6
+ECO_ROUTE_ITERATIONS ?= 12
+ECO_ROUTE_RUN := env TILE_BUILD=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) ECO_THREADS=$(ECO_THREADS) $(TOP_LAYERS) \
+  TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+  openroad -python -threads $(ECO_THREADS) -exit -no_init -no_splash
+ECO_ROUTE_CHECK := env TILE_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START) \
+  openroad -threads $(ECO_THREADS) -exit -no_init -no_splash
+
 eco-route: eco-place
 	@mkdir -p $(ECO_BUILD)/reports
 	$(TOP_STAGE) $(ECO_BUILD)/stamps/route.stamp -o $(ECO_BUILD)/3_route.odb -o $(ECO_BUILD)/3_route.rpt \
-	  $(ECO_BUILD)/2_place.odb eco/route.tcl $(ECO_INPUTS) -- \
-	  env TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/route.log eco/route.tcl
+	  $(ECO_BUILD)/2_place.odb $(ECO_BUILD)/changed_nets.txt $(ECO_START) eco/route.py eco/route_check.tcl \
+	  $(TILE_VIEWS)/ttf_tile.lef -- \
+	  sh -c 'rm -f $(ECO_BUILD)/3_route_keepouts.txt $(ECO_BUILD)/3_route_attempts.txt; \
+	    for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	      $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/logs/route_$$attempt.log eco/route.py; status=$$?; \
+	      if [ $$status = 0 ]; then \
+	        env ECO_CHECK_RELEASED=1 $(ECO_ROUTE_CHECK) -log $(ECO_BUILD)/logs/route_check_released_$$attempt.log \
+	          eco/route_check.tcl && \
+	        $(ECO_ROUTE_CHECK) -log $(ECO_BUILD)/logs/route_check_$$attempt.log eco/route_check.tcl; status=$$?; \
+	      fi; \
+	      [ $$status = 3 ] || exit $$status; \
+	    done; echo "eco-route: violations left after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1'
 
 # FINAL DATABASE, GDS, REPORTS AND PICTURE
 # The release's own scripts, on the ECO's folder

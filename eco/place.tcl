@@ -156,7 +156,8 @@ proc inverted_net {net prefix} {
 }
 
 # The incremental global route starts from the database as it is, before any edit, so that only the changed nets
-# get new guides and every other net keeps the guides that 1.0 was routed in.
+# get new guides and every other net keeps the guides that 1.0 was routed in. The route stage's scratch session
+# routes the changed nets globally again, against the held wiring; these guides stay in the placed database.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -373,10 +374,62 @@ proc connected_centre {inst} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
+# HELD WIRES
+# 1.0's wiring on M1, V1 and M2 in the window where the new cells go (eco/held_shapes.py), by row. A new cell
+# goes where none of it lies over the cell or within HELD_MARGIN of its sides, apart from the wires of its own
+# nets, which are routed again. The wiring of every other net then stays as released.
+set held_margin 40
+set held_rows {}
+set first_row [lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] 0]] 0]
+set row_base [[$first_row getBBox] yMin]
+set row_height [[$first_row getBBox] dy]
+set channel [open $::env(ECO_HELD_SHAPES)]
+set held_count 0
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line layer x0 y0 x1 y1 name
+  set low [expr {$row_base + (($y0 - $row_base) / $row_height) * $row_height}]
+  for {set y $low} {$y < $y1} {incr y $row_height} {
+    dict lappend held_rows $y [list $x0 $x1 $name]
+  }
+  incr held_count
+}
+close $channel
+if {!$held_count} {
+  error "no held shapes in $::env(ECO_HELD_SHAPES)"
+}
+
+proc own_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc held_free {y x0 x1 own} {
+  global held_rows held_margin
+  if {![dict exists $held_rows $y]} {
+    return 1
+  }
+  foreach shape [dict get $held_rows $y] {
+    lassign $shape shape_x0 shape_x1 name
+    if {$shape_x0 < $x1 + $held_margin && $shape_x1 > $x0 - $held_margin && $name ni $own} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc place_on_filler {inst target} {
-  global rows row_cells
+  global rows row_cells held_margin row_height
   lassign $target target_x target_y
   set width [[$inst getMaster] getWidth]
+  set own [own_nets $inst]
+  set skipped 0
   set order {}
   dict for {y segments} $rows {
     set row [lindex $segments 0]
@@ -398,17 +451,24 @@ proc place_on_filler {inst target} {
         }
       }
       if {$row eq ""} continue
+      # Every site of the run, nearest to the target first, until one is clear of held wiring
       set site [[$row getSite] getWidth]
       set origin [lindex [$row getOrigin] 0]
-      set x [expr {max($x0, min($target_x - $width / 2, $x1 - $width))}]
-      set x [expr {$origin + (($x - $origin) / $site) * $site}]
-      if {$x < $x0} {
-        incr x $site
+      set first [expr {$origin + (($x0 - $origin + $site - 1) / $site) * $site}]
+      set positions {}
+      for {set x $first} {$x + $width <= $x1} {incr x $site} {
+        lappend positions [list [expr {abs($x + $width / 2 - $target_x)}] $x]
       }
-      if {$x + $width > $x1} continue
-      set distance [expr {abs($x + $width / 2 - $target_x) + $distance_y}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
+      foreach position [lsort -integer -index 0 $positions] {
+        lassign $position distance_x x
+        set distance [expr {$distance_x + $distance_y}]
+        if {$best ne "" && $distance >= [lindex $best 0]} break
+        if {![held_free $y $x [expr {$x + $width}] $own]} {
+          incr skipped
+          continue
+        }
         set best [list $distance $y $x $row]
+        break
       }
     }
   }
@@ -416,6 +476,12 @@ proc place_on_filler {inst target} {
     error "no filler run for [$inst getName]"
   }
   lassign $best distance y x row
+  # The held wiring is known only inside its window.
+  lassign [lmap value $::env(ECO_HELD_WINDOW) {expr {round($value * 1000)}}] window_x0 window_y0 window_x1 window_y1
+  if {$x - $held_margin < $window_x0 || $x + $width + $held_margin > $window_x1 || $y < $window_y0
+      || $y + $row_height > $window_y1} {
+    error "[$inst getName] would go at ($x, $y), outside the window of held wiring $::env(ECO_HELD_WINDOW) um"
+  }
 
   set kept {}
   set removed 0
@@ -433,8 +499,8 @@ proc place_on_filler {inst target} {
   $inst setPlacementStatus PLACED
   lappend kept [list $x [expr {$x + $width}] $inst]
   dict set row_cells $y $kept
-  format "%s at (%.3f, %.3f) um, %.1f um from its target, %d filler removed" [$inst getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}] $removed
+  format "%s at (%.3f, %.3f) um, %.1f um from its target, %d filler removed, %d sites under held wiring passed over" \
+    [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}] $removed $skipped
 }
 
 # Flops beside their reference flops, then each gate at the middle of the nets that it joins
