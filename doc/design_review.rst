@@ -403,17 +403,19 @@ specification. The rows name the ECO's runs (r14, runs/r14_eco1.rst).
        bit 53's loads was read on 1.0 before the targets were set.
      - ECO run: the endpoints before and after (``make eco-before``,
        ``make eco-report``), setup and hold at SS and FF in the ECO's
-       whole ``signoff`` run (r14).
+       whole ``signoff`` run (r14h).
    * - E3
      - The routed 1.0 database is filled, so legalizing new cells moves
        placed ones, and removed filler shows in the frozen comparison.
      - serious
-     - Filler is removed only under the new cells, which go on runs of
-       filler next to their pins, and the gaps are filled again. Filler
-       is exempt in [frozen] with its reason, and the cells-added target
+     - Filler is removed only under the new cells, which go on filler
+       next to their pins and clear of 1.0's M1 to M2 wiring, so that no
+       held wire has to move, and the gaps are filled again. Filler is
+       exempt in [frozen] with its reason, and the cells-added target
        counts functional cells.
      - The ECO's ``frozen`` check: placement, clock tree, pins, pin
-       order and outline kept (r14).
+       order and outline kept; its ``goals``: 8 cells added, 0 moved,
+       23 nets routed again (r14h).
    * - E4
      - Every bench run writes bit 207 as 0, so a design that reads copy
        0's bit, or the current copy's instead of the tagged one, passes,

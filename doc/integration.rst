@@ -385,10 +385,12 @@ the sign-off verdict of each level.
 
 Release 1.1's views come from ``make eco-handoff`` into
 build/handoff_eco1/: the top's from the ECO's database and its whole
-sign-off run, the tile's the same as 1.0's. The outline, pins, pin
-order, supplies and clock tree of 1.0 are kept (the ECO's frozen check),
-so the LEF and the integration figures above hold for 1.1. A host that
-writes bit 207 as 0 sees 1.0's behaviour.
+sign-off run, the tile's the same as 1.0's, and model/ from the patched
+C model, built and checked against the patched cases. The outline,
+pins, pin order, supplies and clock tree of 1.0 are kept (the ECO's
+frozen check), and every wire but those of the 23 changed nets is 1.0's
+(r14h), so the LEF and the integration figures above hold for 1.1. A
+host that writes bit 207 as 0 sees 1.0's behaviour.
 
 Estimates
 ~~~~~~~~~

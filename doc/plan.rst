@@ -553,7 +553,7 @@ both core copies grow to 208 bits on their existing clock gates, the
 event's tag selects the copy's bit as it selects ``seed_pt_min``, and
 the term (cut off, or bit 53 of the registered track word) joins each
 stream's acceptance term ahead of the pT comparator. The layout change,
-by eco/place.tcl and eco/route.tcl:
+by eco/place.tcl, eco/route.py and eco/route_check.tcl:
 
 - Each new flop sits beside the flop of its own register that is
   nearest to the logic it joins, on that flop's clock leaf and scan
@@ -563,19 +563,22 @@ by eco/place.tcl and eco/route.tcl:
 - The flops give inverted outputs, so two inverters keep the polarity
   that synthesis gives, and the select is an AO22 on the inverted frame
   tag that the field selects already use.
-- Every new cell goes on the nearest run of filler next to its pins.
-  Only the filler under it is removed, and no placed cell moves. The
-  route stage then takes out all filler, since the release was routed
-  without it, and the final stage fills again.
-- The changed nets get new guides from an incremental global route, and
-  every signal wire is routed again inside the guides, as the release's
-  own ECO stage does. A route of the changed nets alone was tried three
-  ways and left violations each time (r14): the router on the routed
-  database stops on an untouched pin (DRT-1231), and a scratch session
-  that holds the other nets as fixed wiring checks no corner spacing
-  against them, so each net routed again brought new corner spacings
-  beside it. The nets-rerouted target is therefore missed and stands in
-  signoff/pending.
+- Every new cell goes on the nearest filler next to its pins where none
+  of 1.0's wiring on M1, V1 or M2 lies over it or within 40 nm of its
+  sides (eco/held_shapes.py reads that wiring in a window round the
+  configuration corner of the west strip). Only the filler under it is
+  removed, no placed cell moves, and the final stage fills again.
+- Only the 23 changed nets are routed. A scratch session holds every
+  other net as fixed wiring and routes them; their wires go into the
+  database, and the router's rule checker, run over the new wires'
+  extent on the candidate and on 1.0's database alike, must find no
+  marker that 1.0 does not have. The scratch router checks no corner
+  spacing against fixed wiring, so each new marker between a changed
+  net and a held one becomes a keep-out for the changed nets in the
+  next attempt; no held wire is routed again. Earlier ways failed
+  (r14): the router on the routed database stops on untouched tile pins
+  (DRT-1231), and routing the held nets named in violations again only
+  moved the corner spacings.
 
 The ECO's targets were set from 1.0's slack before it was run: eight
 functional cells with two hold buffers in reserve, no cell moved, and

@@ -4,12 +4,15 @@ r14: ECO 1, seed quality cut
 ECO 1 adds ``seed_quality_cut`` (ring bit 207) to release 1.0 as a
 change on its routed and filled top. r14a to r14e were tries of the
 route and the placement, run by ``make eco`` at 6 threads in the working
-build, whose tile and top DEFs equal r13's. r14f is the ECO that stands:
-commit 19c4da1, run at 8 threads in a fresh clone whose build folder
-``make signoff`` had filled from empty at commit 8c78152 that morning
-(07:11 to 10:27 UTC, SIGNOFF PASS at both levels, every own script
-passing, the tile's and top's DEFs again equal to r13's). The stages of
-1.0 were kept by their stamps when the clone moved to 19c4da1.
+build, whose tile and top DEFs equal r13's. r14f routed every signal
+wire again (commit 19c4da1) and stood until r14g and r14h, the two
+further attempts at a route of the changed nets alone. r14h is the ECO
+that stands: commit 73fa4b4 (signoff/pending without the nets-rerouted
+row from 27cfe87), run at 8 threads in a fresh clone whose build folder
+``make signoff`` had filled from empty at commit 8c78152 (07:11 to
+10:27 UTC, SIGNOFF PASS at both levels, every own script passing, the
+tile's and top's DEFs again equal to r13's). The stages of 1.0 were kept
+by their stamps when the clone moved on to the ECO's commits.
 
 Patch, bench and cases
 ----------------------
@@ -51,10 +54,16 @@ the cut on stream A only                                fail        fail        
 
 Mutants drawn on the patched copy: 29 of 30 caught and 20 of 20 in
 control logic. The survivor is 1.0's (``u_collect.tag_q`` inverted, in a
-file that the patch leaves alone); ``make check-list-tag`` proves it on
-the released RTL, whose tag path the patch does not touch, and was not
-run on the patched copy. No mutant of this draw fell in the new logic,
-which the broken copies above cover.
+file that the patch leaves alone). ``make check-list-tag`` proves it on
+the released RTL, and ``make eco-scripts`` runs the same proof on the
+patched RTL, whose ``ttf_config`` the miter then reads with the 208-bit
+ring and the cut bit among the compared outputs (``-D
+SEED_QUALITY_CUT``)::
+
+  PASS list tag: the mutated tag register changes no output under the tau port rule (proved by pdr), both tags reach list_done, and without the rule the mutant shows at step 25
+
+No mutant of this draw fell in the new logic, which the broken copies
+above cover.
 
 Before the ECO
 --------------
@@ -191,8 +200,8 @@ not close. With three ways of routing the changed nets alone failed
 (r14a, r14b to r14c, r14d and r14e), the route stage went back to the
 release's own method.
 
-r14f: every wire inside the guides
-----------------------------------
+r14f: every wire inside the guides (superseded)
+-----------------------------------------------
 
 The placement stage gives the 23 changed nets new guides by an
 incremental global route (every other net keeps 1.0's guides), and
@@ -231,80 +240,218 @@ The path through ``accept_a`` now runs through the new gate and keeps
 path a little: worst setup at SS went from +2.4 to +1.6 ps and worst
 hold at FF from +4.8 to +5.3 ps.
 
-Sign-off of r14f
-----------------
+Sign-off of r14f (superseded)
+-----------------------------
 
 In the same clone, ``signoff run signoff/ttf_top_eco1.toml -j 8
---record`` (the whole run; signoff/pending gained the nets-rerouted row
-from commit 7718cae while it ran), and ``--release -j 5`` beside it with
-its own --out::
+--record`` on r14f took 45 minutes (drc 2,612 s)::
 
   SIGNOFF FAIL ttf_top-eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
-  (the --release run was still in its DRC windows when this record was written, and is not reported)
-
-The whole run took 45 minutes (drc 2,612 s). Every check passes but the
-goals, whose one miss is the nets-rerouted target::
-
+  FAIL  goals        6 of 7 items passed
+          fail nets_rerouted: 22390 (at most 40)
   PASS  frozen       6 of 6 items passed (placement, clock_tree, pins, pin_order, outline: 0 changes)
+  setup_slack_ns 0.0016, hold_slack_ns 0.005255, power_mw 167.98, wire_length_um 505787
+
+Every other check passed; the run read signoff/pending before the
+nets-rerouted row landed (7718cae). Its ``--release`` run was stopped
+with the session, unfinished. The own scripts passed on it but the IR
+sum, whose script then refused a top report named ``ttf_top-eco1``;
+``make eco-handoff`` passed (30 views) but shipped 1.0's C model. Both
+scripts were changed at 0aa55f8 (the IR sum takes the variant's report
+name, with a bad input that names the wrong one; the hand-off takes the
+patched model), and on r14f's run they then gave::
+
+  PASS ir drop: VDD 0.34 + 1.42 = 1.77%, VSS 0.36 + 1.11 = 1.47%, at most 2.0%
+  PASS handoff: 30 views in build/handoff_eco1
+
+r14g: the router on the database, again
+---------------------------------------
+
+A trial of the router on r14f's placed database with 1.0's wires kept
+on every untouched net, destroying the wires of each net that the
+router reports and running it again (eco/trials/route_on_database.tcl,
+8 threads, outside ``make eco``). The changed nets had no wires; the
+twelve held nets that r14c to r14e had named were destroyed too::
+
+  run 1  12 held nets destroyed   178 markers after iteration 0   [ERROR DRT-1231] Pin u_tile_7/replay_data[94] does not have access point
+  run 2  + west_replay_data[80]   188 markers                     [ERROR DRT-1231] Pin u_tile_7/replay_data[96] does not have access point
+  run 3  + west_replay_data[82]   212 markers                     [ERROR DRT-1231] Pin u_tile_7/replay_data[98] does not have access point
+
+Each run stopped in iteration 1, 10 to 13 minutes in, on the next pin
+of the same bus. A fourth run stopped after iteration 0 and wrote its
+database: exactly the 37 nets without wires differed from 1.0's
+(by the DEF's routing statements), so the first iteration routes only
+those. Of its 212 markers, 147 lay around the new cells (r14f's
+placement sat on held wiring), 24 south of them, and 34 at x = 160 to
+240 um, y = 80 to 120 um, beside ``u_tile_7``'s pins, where nothing had
+changed and sign-off finds nothing in 1.0. Iteration 1 rips up the nets
+at those markers, and a ripped net whose wire came from the database
+finds no access point at the tile's pin. Destroying the named nets one
+run at a time walks along the bus; destroying them all would route the
+bus again, and the nets at the other markers with it.
+
+r14h: placement off the held wiring, keep-outs for the route
+------------------------------------------------------------
+
+r14c to r14e had shown two causes, each with a fix that keeps every
+held wire as released:
+
+- Held wires ran over the new cells, since filler has no M1 or M2 and
+  the released route used the space above it (the shorts of r14c). The
+  placement now reads 1.0's wiring on M1, V1 and M2 in the window where
+  the new cells go (eco/held_shapes.py, x = 0 to 45 um, y = 105 to
+  165 um: 177,745 shapes of 10,114 nets) and takes, for each cell, the
+  nearest filler site with none of it over the cell or within 40 nm of
+  its sides, apart from the wires of the cell's own nets.
+- The scratch route checks neither corner spacing nor end-of-line
+  keep-out against fixed wiring (r14d, r14e), so routing a held net
+  again only moved the fault. eco/route_check.tcl now checks the
+  candidate with the router's rule checker (``drt::check_drc``) over
+  the new wires' extent, runs the same check on 1.0's routed top over
+  the same box, and counts only the markers that 1.0 does not give
+  (the checker gives 88 in 1.0 over this box, at its edges and where
+  its tiles cut wires, which sign-off's whole run does not). Each new
+  marker between a routed net and a held one becomes a keep-out on its
+  layer, 40 nm round the marker, for the routed nets in the next
+  attempt; the held net keeps its wire.
+
+build/eco1/2_place.rpt::
+
+  u_config_ring/transfer_data\[207\]$_DFF_P_ at (13.824, 151.740) um, 1.4 um from its target, 13 filler removed, 107 sites under held wiring passed over
+  u_config/g_copy\[0\].copy_q\[207\]$_DFF_P_ at (12.150, 143.910) um, 3.2 um from its target, 13 filler removed, 110 sites under held wiring passed over
+  u_config/g_copy\[1\].copy_q\[207\]$_DFF_P_ at (9.720, 142.560) um, 0.9 um from its target, 13 filler removed, 21 sites under held wiring passed over
+  u_config_ring/eco1_ring_bit at (30.834, 153.630) um, 0.2 um from its target, 2 filler removed, 122 sites under held wiring passed over
+  u_config_ring/eco1_transfer_bit at (12.636, 148.770) um, 1.7 um from its target, 2 filler removed, 259 sites under held wiring passed over
+  u_config/eco1_cut_select at (12.528, 149.040) um, 1.5 um from its target, 5 filler removed, 139 sites under held wiring passed over
+  u_sorter/eco1_candidate_a at (4.752, 140.940) um, 3.0 um from its target, 4 filler removed, 95 sites under held wiring passed over
+  u_sorter/eco1_candidate_b at (6.642, 117.990) um, 2.6 um from its target, 4 filler removed, 985 sites under held wiring passed over
+
+8 cells added and 0 moved, 23 nets changed, the scan splices as in
+r14c. build/eco1/3_route.rpt::
+
+  ECO 1 route: 23 changed nets routed in a scratch session, every other net held as released, no marker over 1.343 91.253 56.023 166.939 um that 1.0 does not give
+  attempt 1: 23 nets routed, 0 violations in the scratch route
+  attempt 1: 92 markers in the rule check of the candidate, 88 in 1.0's over the same box, 4 new, 4 keep-outs
+  attempt 2: 23 nets routed, 0 violations in the scratch route
+  attempt 2: 90 markers in the rule check of the candidate, 88 in 1.0's over the same box, 2 new, 2 keep-outs
+  attempt 3: 23 nets routed, 0 violations in the scratch route
+  attempt 3: 88 markers in the rule check of the candidate, 88 in 1.0's over the same box, 0 new, 0 keep-outs
+
+The four markers of attempt 1 were corner spacings, each between a
+changed net and a held one (``accept_b`` and ``net14045`` on M4, the
+copy flops' clock leaf and ``u_config/net6595`` on M3 and ``net5641``
+on M2, ``net9543`` and ``u_config_ring/_0202_`` on M3). The same three
+attempts came out of the trial in the working build and of ``make eco``
+in the clean clone. Stage times (s): held shapes 13, place 49, route
+450, final 40, gds 18, reports 143, slack 40 and 36. On the flow's
+extraction::
+
+  func SS: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS 15.3 ps, TNS 0.0 ps
+  func FF: setup WNS 193.0 ps, TNS 0.0 ps, hold WNS 4.8 ps, TNS 0.0 ps
+  shift SS: setup WNS 321.5 ps, hold WNS 20.3 ps; shift FF: hold WNS 7.0 ps
+  slew, capacitance and fanout violators: 0
+
+=============================  ====================  ====================
+endpoint or path               1.0 (r13)             1.1 (r14h)
+=============================  ====================  ====================
+sorter pair stage, SS setup    +24.7 ps              +26.1 ps
+sorter insertion, SS setup     +10.7 ps              +10.7 ps
+SRAM bit 53 A / B, SS setup    +559.5 / +617.3 ps    +559.2 / +617.2 ps
+through accept_a / b, SS       +161.5 / +101.0 ps    +101.2 / +84.5 ps
+through frame_tag, SS          +24.7 ps              +26.1 ps
+sorter pair stage, FF hold     +24.1 ps              +24.1 ps
+sorter insertion, FF hold      +19.6 ps              +19.6 ps
+SRAM bit 53 A / B, FF hold     +24.7 / +15.4 ps      +24.8 / +15.5 ps
+through track_a / b[53], FF    +31.7 / +22.7 ps      +34.7 / +33.5 ps
+=============================  ====================  ====================
+
+With every other wire as released, the paths away from the change keep
+1.0's slack: worst setup at SS +2.4 ps and worst hold at FF +4.8 ps, as
+in r13. The acceptance paths pass through the new gates and keep 101 and
+85 ps.
+
+.. image:: img/ttf_top_eco1_cells.png
+   :width: 480
+   :alt: ECO 1's eight cells in red over the routed west strip
+
+Sign-off of r14h
+----------------
+
+In the clean clone at 27cfe87 (signoff/pending without the
+nets-rerouted row), ``signoff run signoff/ttf_top_eco1.toml -j 8
+--record``, from 14:44 to 15:27 UTC (drc 2,440 s)::
+
+  PASS  frozen       6 of 6 items passed (placement, clock_tree, pins, pin_order, outline: 0 changes; clock_tree: frozen.except allows 3 changes)
   PASS  equiv        6 of 6 items passed
   PASS  routing      6 of 6 items passed
   PASS  drc          3 of 3 items passed
-  FAIL  goals        6 of 7 items passed
-          fail nets_rerouted: 22390 (at most 40)
-  cells_added 8, cells_removed 0, cells_resized 0, cells_moved 0 (frozen's figures)
-  setup_slack_ns 0.0016, hold_slack_ns 0.005255, power_mw 167.98, wire_length_um 505787
+  PASS  ir           drop/VDD 1.4204 % (at most 1.5), drop/VSS 1.1146 % (at most 1.5)
+  PASS  goals        7 of 7 items passed: cells_added 8 (at most 10), cells_moved 0 (at most 0), nets_rerouted 23 (at most 40)
+  figures: ... power_mw=167.98 period_ns=0.941 setup_slack_ns=0.002368 hold_slack_ns=0.004802 ...
+  SIGNOFF PASS ttf_top-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The run read signoff/pending at its start, before the nets-rerouted row
-landed. ``signoff run --only frozen,goals`` afterwards shows the item as
-open under that row; a whole run with the row was not made. The figures
-are recorded in runs/signoff.csv.
+The figures are in runs/signoff.csv. Beside it, with its own --out,
+``signoff run signoff/ttf_top_eco1.toml -j 6 --release --out
+build/signoff_release/ttf_top_eco1``, from 14:45 to 15:38 UTC (drc
+3,182 s), which also compared the recorded figures::
 
-The own scripts on the ECO's database and the patched RTL (the targets
-of ``make eco-scripts``, split in two so that those that need no
-sign-off run went first)::
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS ttf_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
+Then ``make eco-scripts`` on the ECO's database, the whole run's
+parasitics and the patched RTL (15:27 to about 15:47 UTC)::
+
+  PASS scan shift ttf_tile: 4 chains of 993/993/993/993 flops shift a walking 1 and a random sequence, 3053 cycles
   PASS scan shift ttf_top: 5 chains of 13446/13446/13445/13445/474 flops shift a walking 1 and a random sequence, 40412 cycles
   PASS xprop: no unknown control output over 2824 core and 272 ring cycles after reset, 24 tau entries, data unknown in 0 cycles
+  PASS flat timing func SS: setup WNS 2.4 ps, TNS 0.0 ps, hold WNS 15.3 ps, TNS 0.0 ps
+  PASS flat timing func FF: setup WNS 200.6 ps, TNS 0.0 ps, hold WNS 4.8 ps, TNS 0.0 ps
+  PASS flat timing shift SS: setup WNS 348.4 ps, TNS 0.0 ps, hold WNS 20.3 ps, TNS 0.0 ps
+  PASS flat timing shift FF: setup WNS 559.6 ps, TNS 0.0 ps, hold WNS 7.0 ps, TNS 0.0 ps
   PASS utilization: 62.1% (4098.6 of 6600.5 um2 core, 30159 cells), target 62.0% +/- 0.5
   PASS channels: widest 4.00 um in x, between u_tile_10 and u_tile_8, narrowest 4.00 um (10 in x, 0 in y), at most 10.0 um
   PASS slvt: ttf_top 15.4% (6143 of 39981 cells), at most 32.0%
   PASS slice: 1224 registers within 2 rows of their slots, setup slack 20.8 ps, hold slack 10.8 ps
-  PASS flat timing func SS: setup WNS 1.6 ps, TNS 0.0 ps, hold WNS 14.2 ps, TNS 0.0 ps
-  PASS flat timing func FF: setup WNS 198.5 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
-  PASS flat timing shift SS: setup WNS 349.2 ps, TNS 0.0 ps, hold WNS 19.8 ps, TNS 0.0 ps
-  PASS flat timing shift FF: setup WNS 559.9 ps, TNS 0.0 ps, hold WNS 6.3 ps, TNS 0.0 ps
-  FAIL ir drop: build/signoff/ttf_top-eco1/report.json is the report of ttf_top-eco1, not ttf_top
+  PASS ir drop: VDD 0.34 + 1.42 = 1.77%, VSS 0.36 + 1.11 = 1.47%, at most 2.0%
+  PASS list tag: the mutated tag register changes no output under the tau port rule (proved by pdr), both tags reach list_done, and without the rule the mutant shows at step 25
+  signoff-scripts: pass
 
-The IR-sum script refuses a top report under another name, so it did not
-add the ECO's figures; it stays a listed miss until it takes the ECO's
-name. The ECO's whole run gives the top 1.42% on VDD and 1.11% on VSS,
-as 1.0, so the sum with the tile's 0.34% and 0.36% would be 1.76% and
-1.47% against 2%, by hand and not by the script.
+The utilization, channel and slice scripts read the tile, which the ECO
+leaves as released. With the scripts changed since 1.0's run (IR sum,
+list tag), ``make check-faults-scripts`` ran again on 1.0's database in
+the same clone: each of the 15 bad inputs failed with its own message,
+among them the new one::
 
-``make eco-handoff`` wrote release 1.1's views into build/handoff_eco1
-(``PASS handoff: 30 views``, 4 minutes): the top's from the ECO's
-database and its whole run, whose judged database the manifest matched;
-the tile's as 1.0's. Its C model is 1.0's, because the hand-off's model
-target builds model/; the patched model is in build/eco1/source/model.
+  fault ir-other-report: fails with 'is the report of ttf_top, not ttf_top-eco1' in 0 s
 
-CI (.ci/run) in a clean clone with an empty HOME at 4 threads, on
-19c4da1: 15 passed, 0 failed, with the ECO's three new steps
-(``eco_source``, ``eco_design``, ``eco_function``).
+``make eco-handoff`` (about 5 minutes, to 15:52 UTC)::
+
+  PASS handoff: 30 views in build/handoff_eco1
+
+The top's views come from the ECO's database and its whole run, the
+tile's are 1.0's, and model/ holds the patched C model. MANIFEST names
+the commit as ``27cfe87-dirty``, since ``--record`` had written
+runs/signoff.csv in the clone; those rows are the ones committed.
+
+CI (.ci/run) in a clean clone of 27cfe87 with an empty HOME at 4
+threads: 15 passed, 0 failed (15:48 to 16:02 UTC).
 
 Not done or open
 ----------------
 
-- The nets-rerouted target (40) is missed: every signal wire is routed
-  again (signoff/pending).
-- The list-tag proof of 1.0's mutant survivor runs on the released RTL
-  only; its harness instantiates 1.0's ``ttf_config``.
-- The hand-off of 1.1 carries 1.0's C model, not the patched one.
-- The IR-sum script failed on the ECO's report name (above).
-- The --release run of 1.1 cannot pass while the nets-rerouted item is
-  open.
+- The held wiring that the placement avoids is read in a fixed window
+  (``ECO_HELD_WINDOW`` in eco/eco.mk, x = 0 to 45 um, y = 105 to
+  165 um); the placement stops with an error if a new cell would go
+  outside it.
+- The route stage's own check counts only the checker's markers that
+  1.0's database does not give over the same box, since the checker
+  gives 88 in 1.0 there that sign-off's whole run does not; the whole
+  run is the judge, and passed.
+- The router on the routed database cannot route the changed nets
+  alone (r14g: DRT-1231 on untouched pins of ``u_tile_7``, one a run).
+  1.0's own ECO stage (flow/top/eco.tcl) still routes every signal wire
+  again, and stays as released.
 - eco/place.tcl repeats procedures of flow/top/eco.tcl and the filler
-  list of flow/top/final.tcl, and eco/route.tcl the route of
-  flow/top/eco.tcl, because the released scripts are stage inputs of 1.0
-  and stay as released.
-- The ECO's placement picture (runs/img/ttf_top_eco1_cells.png) shows
-  the eight cells in red over the routed west strip.
+  list of flow/top/final.tcl, because the released scripts are stage
+  inputs of 1.0 and stay as released.
+- tile_pin_skew, 1.0's one pending item, stands (signoff/pending).

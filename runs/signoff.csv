@@ -38,11 +38,11 @@ ttf_top-eco1,core_area_um2,113936
 ttf_top-eco1,die_area_um2,115488
 ttf_top-eco1,excepted_endpoints,1896
 ttf_top-eco1,exceptions,8
-ttf_top-eco1,hold_slack_ns,0.005255
+ttf_top-eco1,hold_slack_ns,0.004802
 ttf_top-eco1,max_delays_ns,0.941
 ttf_top-eco1,period_ns,0.941
-ttf_top-eco1,power_mw,167.979
-ttf_top-eco1,setup_slack_ns,0.0016
+ttf_top-eco1,power_mw,167.981
+ttf_top-eco1,setup_slack_ns,0.002368
 ttf_top-eco1,synth_cells,26307
 ttf_top-eco1,timed_endpoints,37487
-ttf_top-eco1,wire_length_um,505787
+ttf_top-eco1,wire_length_um,505718

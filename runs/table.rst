@@ -44,5 +44,7 @@ r14  ttf_top   ECO 1, r14b                   -459.1     -44,512   +4.8          
 r14  ttf_top   ECO 1, r14c, 13 rule misses   0 (+2.4)   0         +4.8              13   115,488 um^2 die    r14_eco1.rst
 r14  ttf_top   ECO 1, r14e, 7 rule misses                                            7    115,488 um^2 die    r14_eco1.rst
 r14  ttf_top   ECO 1, r14f, whole route      0 (+1.6)   0         +5.3              0    115,488 um^2 die    r14_eco1.rst
+r14  ttf_top   ECO 1, r14g, DRT-1231 x3                                             212  115,488 um^2 die    r14_eco1.rst
+r14  ttf_top   ECO 1, r14h, 23 nets          0 (+2.4)   0         +4.8              0    115,488 um^2 die    r14_eco1.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
 
