@@ -424,6 +424,10 @@ among them the new one::
 
   fault ir-other-report: fails with 'is the report of ttf_top, not ttf_top-eco1' in 0 s
 
+and the two changed scripts on 1.0 itself, ``make check-ir
+check-list-tag``, passed as in r13 (1.77% VDD and 1.47% VSS; the proof
+on the released RTL).
+
 ``make eco-handoff`` (about 5 minutes, to 15:52 UTC)::
 
   PASS handoff: 30 views in build/handoff_eco1
