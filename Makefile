@@ -13,7 +13,6 @@ include flow/tile/config.mk flow/tile/stages.mk
 -include flow/top/top.mk
 -include flow/checks/scripts.mk
 include flow/handoff/handoff.mk
-include eco/eco.mk
 
 TILE_ORFS = $(TILE_BUILD)/orfs/results/asap7/ttf_tile/base
 TILE_NETLIST = $(TILE_ORFS)/1_2_yosys.v
@@ -133,8 +132,8 @@ signoff-early-tile: tile-place
 
 # SIGN-OFF
 # Both levels from the committed sources to GDS, the sign-off command on each, then the project's own scripts.
-# ECO 1 follows on the released top, with its own whole run and the scripts on its database. The tile's whole run
-# comes first, since the top's levels check reads it. Every part runs, and the target fails if any part failed.
+# The tile's whole run comes first, since the top's levels check reads it. Every part runs, and the target
+# fails if any part failed.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
 .PHONY: signoff top-sources
@@ -144,7 +143,6 @@ signoff:
 	signoff run signoff/ttf_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ttf_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # SUPPLY FEED POINTS

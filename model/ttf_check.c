@@ -213,14 +213,14 @@ static void check_sorter(void)
     ttf_input_step(&input, &cycle, &frame);
     expect("tie event is good", frame.flags, TTF_FRAME_GOOD);
 
-    count = ttf_sort_seeds(&frame.event, 500, seeds);
+    count = ttf_sort_seeds(&frame.event, 500, 0, seeds);
     expect("tie event seeds", count, 5);
     expect("rank 0 is the highest pT", seeds[0].address, 0x10);
     expect("rank 1 is stream A of cycle 0", seeds[1].address, 0x00);
     expect("rank 2 is stream B of cycle 0", seeds[2].address, 0x40);
     expect("rank 3 is cycle 1", seeds[3].address, 0x50);
     expect("rank 4 is cycle 2", seeds[4].address, 0x41);
-    count = ttf_sort_seeds(&frame.event, 501, seeds);
+    count = ttf_sort_seeds(&frame.event, 501, 0, seeds);
     expect("seed threshold is inclusive", count, 1);
 }
 
@@ -378,6 +378,56 @@ static void check_framing(void)
     expect("frame with a wrong-stream track stays good", flags, TTF_FRAME_GOOD);
 }
 
+/* QUALITY CUT */
+
+static void check_quality_cut(void)
+{
+    struct ttf_event event;
+    struct ttf_event unmarked;
+    struct ttf_seed seeds[TTF_SEEDS];
+    struct ttf_config config = wide_config();
+    struct ttf_event_result plain;
+    struct ttf_event_result reference;
+    struct ttf_event_result cut;
+    uint32_t ring[TTF_RING_WORDS];
+
+    /* The tile event again, with qualities, and a track in the annulus of rank 1 alone */
+    ttf_event_clear(&event);
+    ttf_event_add(&event, ttf_track_word(1000, 1000, 100, 5, 0, 7), 0);
+    ttf_event_add(&event, ttf_track_word(400, 1040, 120, 6, 1, 8), 0);
+    ttf_event_add(&event, ttf_track_word(300, 980, 60, 3, 0, 15), 0);
+    ttf_event_add(&event, ttf_track_word(200, 1010, 150, 20, 1, 0), 0);
+    ttf_event_add(&event, ttf_track_word(250, 1150, 100, 0, 1, 3), 0);
+    ttf_event_add(&event, ttf_track_word(150, 1200, 180, 6, 0, 12), 0);
+    unmarked = event;
+    for (unsigned s = 0; s < TTF_SECTORS; s++) {
+        for (unsigned k = 0; k < TTF_SECTOR_DEPTH; k++)
+            unmarked.track[s][k] &= ~(UINT64_C(0xf) << 50);
+    }
+
+    expect("quality 7 seeds without the cut", ttf_sort_seeds(&event, 350, 0, seeds), 2);
+    expect("quality 7 is no seed under the cut", ttf_sort_seeds(&event, 350, 1, seeds), 1);
+    expect("quality 8 seeds under the cut", seeds[0].valid ? seeds[0].address : 0, 0x20);
+
+    config.seed_pt_min = 350;
+    ttf_event_list(&event, &config, 8, &plain);
+    ttf_event_list(&unmarked, &config, 8, &reference);
+    expect("the cut at 0 ignores quality", memcmp(plain.list, reference.list, sizeof plain.list), 0);
+
+    /* The removed seed is still the neighbour of the next one */
+    config.seed_quality_cut = 1;
+    ttf_event_list(&event, &config, 8, &cut);
+    expect("one seed under the cut", cut.seeds, 1);
+    expect("ranks 0 and 1 differ without the cut", plain.list[0] != plain.list[1] && (plain.list[1] >> 63) != 0, 1);
+    expect_word("a seed that the cut removes stays a neighbour", cut.list[0], plain.list[1]);
+
+    memset(&config, 0, sizeof config);
+    config.seed_quality_cut = 1;
+    ttf_config_to_ring(&config, ring);
+    expect("seed_quality_cut alone at bit 207",
+           ring[6] == UINT32_C(1) << 15 && (ring[0] | ring[1] | ring[2] | ring[3] | ring[4] | ring[5]) == 0, 1);
+}
+
 /* RING */
 
 static void check_ring(void)
@@ -399,6 +449,7 @@ static void check_ring(void)
     config.cone_r2 = 0x3ffff;
     config.overlap_r2 = 0x12345;
     config.m2_min = 0xdeadbeefu;
+    config.seed_quality_cut = 1;
     ttf_config_to_ring(&config, ring);
     ttf_config_from_ring(ring, &back);
     expect("ring round trip", memcmp(&config, &back, sizeof config), 0);
@@ -415,6 +466,7 @@ int main(void)
     check_overlap();
     check_framing();
     check_ring();
+    check_quality_cut();
 
     if (failures) {
         printf("model checks: %u of %u failed\n", failures, checks);

@@ -13,7 +13,7 @@
 #include "ttf_tables.h"
 
 #define GEV 32
-#define MAX_CONFIGS 4
+#define MAX_CONFIGS 6
 #define STREAM_CAPACITY 256
 #define FRAME_CAPACITY 256
 #define SET_CAPACITY 512
@@ -726,10 +726,12 @@ static struct ttf_config mixed_config(const struct ttf_config *a, const struct t
     }
     if (mask & 4)
         config.overlap_r2 = b->overlap_r2;
+    if (mask & 8)
+        config.seed_quality_cut = b->seed_quality_cut;
     return config;
 }
 
-/* Configurations give distinct lists */
+/* Configurations give distinct lists, and one with the quality cut gives another list without it */
 static int lists_distinguish(const struct ttf_event *event, const struct ttf_config *configs, unsigned count,
                              int mixtures)
 {
@@ -744,12 +746,23 @@ static int lists_distinguish(const struct ttf_event *event, const struct ttf_con
                 if (same_list(&result[c], &result[other]))
                     return 0;
             }
+            if (configs[c].seed_quality_cut) {
+                struct ttf_config uncut = configs[c];
+                struct ttf_event_result plain;
+
+                uncut.seed_quality_cut = 0;
+                ttf_event_list(event, &uncut, depth, &plain);
+                if (same_list(&plain, &result[c]))
+                    return 0;
+            }
         }
 
         if (!mixtures)
             continue;
         for (unsigned c = 0; c + 1 < count; c++) {
-            for (unsigned mask = 1; mask < 7; mask++) {
+            unsigned masks = configs[c].seed_quality_cut != configs[c + 1].seed_quality_cut ? 15 : 7;
+
+            for (unsigned mask = 1; mask < masks; mask++) {
                 struct ttf_config config = mixed_config(&configs[c], &configs[c + 1], mask);
                 struct ttf_event_result mixed;
 
@@ -779,7 +792,34 @@ static int lists_differ(const struct ttf_event *event, const struct ttf_config *
     return 1;
 }
 
-static void add_distinguishing_frame(struct stimulus *stimulus, int mixtures, unsigned *tries_total)
+static uint64_t with_quality(uint64_t word, int quality)
+{
+    return (word & ~(UINT64_C(0xf) << 50)) | (uint64_t)quality << 50;
+}
+
+/*
+ * The leading track has quality 0 to 7 and arrives in the frame's last cycle, and every other track of 2 GeV or more,
+ * above every seed threshold here, has quality 8 to 15. The quality cut then takes that one seed away, so a sorter
+ * that reads another copy's cut bit at any point of the frame changes the list.
+ */
+static void cut_event(struct track_set *set, struct frame_plan *plan)
+{
+    unsigned lead = 0;
+    uint64_t word;
+
+    config_event(set);
+    for (unsigned k = 0; k < set->count; k++) {
+        if (ttf_track_pt(set->word[k]) > ttf_track_pt(set->word[lead]))
+            lead = k;
+        if (ttf_track_pt(set->word[k]) >= 2 * GEV)
+            set->word[k] = with_quality(set->word[k], random_range(8, 15));
+    }
+    word = with_quality(set->word[lead], random_range(0, 7));
+    set->word[lead] = set->word[--set->count];
+    plan_put(plan, ttf_track_sector(word) >= 4, word, (int)plan->length - 1);
+}
+
+static void add_distinguishing_frame(struct stimulus *stimulus, int mixtures, int quality_cut, unsigned *tries_total)
 {
     struct ttf_cycle cycles[FRAME_CAPACITY];
     struct frame_plan plan;
@@ -787,8 +827,11 @@ static void add_distinguishing_frame(struct stimulus *stimulus, int mixtures, un
     struct ttf_frame frame;
 
     for (unsigned tries = 1; tries <= TRIES; tries++) {
-        config_event(&set);
         plan_start(&plan, TTF_EVENT_PERIOD);
+        if (quality_cut)
+            cut_event(&set, &plan);
+        else
+            config_event(&set);
         plan_add_set(&plan, &set);
         plan_cycles(&plan, cycles, stimulus->junk);
         preview(stimulus, cycles, plan.length, &frame);
@@ -1182,6 +1225,7 @@ static struct ttf_config make_config(uint32_t seed_pt_min, uint32_t cone_radius,
     config.m2_max = m2_max;
     config.pt2_min = pt2_min;
     config.pt2_max = pt2_max;
+    config.seed_quality_cut = 0;
     return config;
 }
 
@@ -1191,7 +1235,7 @@ static struct ttf_config workload_config(void)
     return make_config(4 * GEV, 130, 300, 12, 200, 64, 3400, 9 * 9 * 1024, 400 * 400 * 1024);
 }
 
-static struct ttf_config update_configs[3];
+static struct ttf_config update_configs[5];
 
 /*
  * Near 10, 3 and 11 GeV seeds, cones of 100, 160 and 120 and pT up to 250, 300 and 350 GeV. The values are not
@@ -1210,6 +1254,14 @@ static void set_update_configs(void)
     update_configs[2] = (struct ttf_config){.seed_pt_min = 355, .cone_r2 = 14400, .annulus_r2 = 62280, .dz_max = 45,
                                             .overlap_r2 = 3865, .m2_min = 58, .m2_max = 3070, .pt2_min = 102391,
                                             .pt2_max = 125439668};
+
+    /* Near 5 and 9 GeV seeds, the first with the seed quality cut. They get no window-edge events. */
+    update_configs[3] = (struct ttf_config){.seed_pt_min = 150, .cone_r2 = 22541, .annulus_r2 = 91012, .dz_max = 33,
+                                            .overlap_r2 = 41234, .m2_min = 51, .m2_max = 3390, .pt2_min = 87210,
+                                            .pt2_max = 111190377, .seed_quality_cut = 1};
+    update_configs[4] = (struct ttf_config){.seed_pt_min = 301, .cone_r2 = 12166, .annulus_r2 = 53107, .dz_max = 71,
+                                            .overlap_r2 = 5330, .m2_min = 96, .m2_max = 2871, .pt2_min = 71022,
+                                            .pt2_max = 84432131};
 }
 
 /* WINDOW EDGES */
@@ -1685,7 +1737,7 @@ static void config_case(const char *root, int depth)
         uint32_t block = stimulus.apply_cycle[c] + CONFIG_SPACING;
 
         while (stimulus.cycles < block) {
-            add_distinguishing_frame(&stimulus, 1, &tries);
+            add_distinguishing_frame(&stimulus, 1, 0, &tries);
             good++;
         }
 
@@ -1696,7 +1748,15 @@ static void config_case(const char *root, int depth)
         }
     }
     while (stimulus.cycles < stimulus.apply_cycle[3] + 2 * CONFIG_SPACING) {
-        add_distinguishing_frame(&stimulus, 1, &tries);
+        add_distinguishing_frame(&stimulus, 1, 0, &tries);
+        good++;
+    }
+
+    /* Quality cut on, then off, each while events of the other copy are in flight */
+    stimulus_config(&stimulus, &update_configs[3], (uint32_t)stimulus.cycles);
+    stimulus_config(&stimulus, &update_configs[4], (uint32_t)stimulus.cycles + CONFIG_SPACING);
+    while (stimulus.cycles < stimulus.apply_cycle[5] + 2 * CONFIG_SPACING) {
+        add_distinguishing_frame(&stimulus, 1, 1, &tries);
         good++;
     }
     write_case(&stimulus, root, depth);
@@ -1721,7 +1781,12 @@ static void resets_case(const char *root, int depth)
     add_physics_frame(&stimulus, &workload_shape, TTF_EVENT_PERIOD);
     expect_flags(&stimulus, TTF_FRAME_RESYNC);
     for (int e = 0; e < 95; e++)
-        add_distinguishing_frame(&stimulus, 0, &tries);
+        add_distinguishing_frame(&stimulus, 0, 0, &tries);
+
+    /* Quality cut for the core reset that follows a status capture */
+    stimulus_config(&stimulus, &update_configs[3], (uint32_t)stimulus.cycles);
+    for (int e = 0; e < 40; e++)
+        add_distinguishing_frame(&stimulus, 0, 1, &tries);
 
     write_case(&stimulus, root, depth);
     stimulus_free(&stimulus);
@@ -2686,7 +2751,7 @@ static void add_thinned_frame(struct stimulus *stimulus, const struct ttf_cycle 
     struct ttf_frame frame;
     unsigned taken[TTF_SEEDS] = {0};
 
-    ttf_sort_seeds(earlier_event, config->seed_pt_min, seeds);
+    ttf_sort_seeds(earlier_event, config->seed_pt_min, config->seed_quality_cut, seeds);
     memcpy(cycles, earlier, sizeof cycles);
     for (unsigned n = 0; n < TTF_EVENT_PERIOD; n++) {
         int *valid[2] = {&cycles[n].a_valid, &cycles[n].b_valid};
@@ -2707,7 +2772,7 @@ static void add_thinned_frame(struct stimulus *stimulus, const struct ttf_cycle 
     add_copied_frame(stimulus, cycles, &frame);
 
     /* Every cluster seed with its old slot s taken as filled gives a candidate of its own */
-    ttf_sort_seeds(&frame.event, config->seed_pt_min, thinned_seeds);
+    ttf_sort_seeds(&frame.event, config->seed_pt_min, config->seed_quality_cut, thinned_seeds);
     ttf_replay_event(earlier_event, &earlier_replay);
     ttf_replay_event(&frame.event, &replay);
     for (unsigned k = 0; k < TTF_SEEDS && seeds[k].valid; k++) {
@@ -2770,7 +2835,7 @@ static void add_demoted_frame(struct stimulus *stimulus, const struct ttf_event 
     add_copied_frame(stimulus, cycles, &frame);
 
     /* Each empty rank would take the previous seed one rank above it */
-    ttf_sort_seeds(previous, config->seed_pt_min, old_seeds);
+    ttf_sort_seeds(previous, config->seed_pt_min, config->seed_quality_cut, old_seeds);
     ttf_replay_event(&frame.event, &replay);
     for (unsigned k = 1; k < TTF_SEEDS; k++)
         shown += ttf_tile(&old_seeds[k - 1], &replay, config, TTF_CONE_DEPTH_MAX, 0) != TTF_NULL_WORD;
@@ -3233,7 +3298,7 @@ static void stray_write_list(const struct ttf_event *event, const struct ttf_rep
     struct ttf_seed seed[TTF_SEEDS];
     uint64_t candidate[TTF_SEEDS];
 
-    ttf_sort_seeds(event, config->seed_pt_min, seed);
+    ttf_sort_seeds(event, config->seed_pt_min, config->seed_quality_cut, seed);
     for (unsigned k = 0; k < TTF_SEEDS; k++)
         candidate[k] = ttf_tile(&seed[k], replay, config, depth, 0);
     ttf_overlap(seed, candidate, config->overlap_r2, list);

@@ -41,6 +41,11 @@ unsigned ttf_track_charge(uint64_t word)
     return (unsigned)((word >> 49) & 1);
 }
 
+unsigned ttf_track_quality(uint64_t word)
+{
+    return (unsigned)((word >> 50) & 0xf);
+}
+
 unsigned ttf_track_sector(uint64_t word)
 {
     return ttf_track_phi(word) >> 9;
@@ -75,6 +80,7 @@ static const struct ring_field ring_fields[] = {
     {111, 32, offsetof(struct ttf_config, m2_max)},
     {143, 32, offsetof(struct ttf_config, pt2_min)},
     {175, 32, offsetof(struct ttf_config, pt2_max)},
+    {207, 1, offsetof(struct ttf_config, seed_quality_cut)},
 };
 
 void ttf_config_to_ring(const struct ttf_config *config, uint32_t ring[TTF_RING_WORDS])
@@ -313,7 +319,8 @@ int ttf_event_add(struct ttf_event *event, uint64_t word, unsigned stream)
     return TTF_TRACK_ACCEPTED;
 }
 
-unsigned ttf_sort_seeds(const struct ttf_event *event, uint32_t seed_pt_min, struct ttf_seed seeds[TTF_SEEDS])
+unsigned ttf_sort_seeds(const struct ttf_event *event, uint32_t seed_pt_min, uint32_t quality_cut,
+                        struct ttf_seed seeds[TTF_SEEDS])
 {
     unsigned count = 0;
 
@@ -326,7 +333,7 @@ unsigned ttf_sort_seeds(const struct ttf_event *event, uint32_t seed_pt_min, str
         unsigned pt = ttf_track_pt(word);
         unsigned position = count;
 
-        if (pt < seed_pt_min)
+        if (pt < seed_pt_min || (quality_cut && ttf_track_quality(word) < 8))
             continue;
         while (position > 0 && ttf_track_pt(seeds[position - 1].track) < pt)
             position--;
@@ -382,7 +389,7 @@ void ttf_event_list(const struct ttf_event *event, const struct ttf_config *conf
     struct ttf_replay replay;
 
     memset(result, 0, sizeof *result);
-    result->seeds = ttf_sort_seeds(event, config->seed_pt_min, result->seed);
+    result->seeds = ttf_sort_seeds(event, config->seed_pt_min, config->seed_quality_cut, result->seed);
     ttf_replay_event(event, &replay);
 
     for (unsigned k = 0; k < TTF_SEEDS; k++) {

@@ -29,6 +29,7 @@ unsigned ttf_track_phi(uint64_t word);
 int ttf_track_eta(uint64_t word);
 int ttf_track_z0(uint64_t word);
 unsigned ttf_track_charge(uint64_t word);
+unsigned ttf_track_quality(uint64_t word);
 unsigned ttf_track_sector(uint64_t word);
 uint64_t ttf_track_word(unsigned pt, unsigned phi, int eta, int z0, unsigned charge, unsigned quality);
 
@@ -43,6 +44,7 @@ struct ttf_config {
     uint32_t m2_max;
     uint32_t pt2_min;
     uint32_t pt2_max;
+    uint32_t seed_quality_cut;  /* 1 bit */
 };
 
 void ttf_config_to_ring(const struct ttf_config *config, uint32_t ring[TTF_RING_WORDS]);
@@ -129,7 +131,8 @@ struct ttf_event_result {
 
 void ttf_event_clear(struct ttf_event *event);
 int ttf_event_add(struct ttf_event *event, uint64_t word, unsigned stream);
-unsigned ttf_sort_seeds(const struct ttf_event *event, uint32_t seed_pt_min, struct ttf_seed seeds[TTF_SEEDS]);
+unsigned ttf_sort_seeds(const struct ttf_event *event, uint32_t seed_pt_min, uint32_t quality_cut,
+                        struct ttf_seed seeds[TTF_SEEDS]);
 void ttf_replay_event(const struct ttf_event *event, struct ttf_replay *replay);
 void ttf_overlap(const struct ttf_seed seeds[TTF_SEEDS], const uint64_t candidates[TTF_SEEDS], uint32_t overlap_r2,
                  uint64_t list[TTF_SEEDS]);

@@ -6,7 +6,7 @@ module ttf_config (
 
   input  logic         transfer_request,
   input  logic         transfer_valid,
-  input  logic [206:0] transfer_data,
+  input  logic [207:0] transfer_data,
   output logic         transfer_acknowledge,
 
   output logic         status_request,
@@ -28,6 +28,7 @@ module ttf_config (
 
   input  logic         frame_tag,
   output logic [14:0]  seed_pt_min,
+  output logic         seed_quality_cut,
   input  logic         replay_tag,
   output logic [173:0] replay_config,
   input  logic         seeds_tag,
@@ -113,11 +114,11 @@ module ttf_config (
   assign config_valid         = valid_q[current_q];
 
   // COPIES
-  wire [1:0][206:0] copy;
+  wire [1:0][207:0] copy;
 
   for (genvar c = 0; c < 2; c++) begin : g_copy
     logic         copy_clk;
-    logic [206:0] copy_q;
+    logic [207:0] copy_q;
 
     ttf_clock_gate u_copy_gate (
       .clk       (clk),
@@ -134,9 +135,10 @@ module ttf_config (
   end
 
   // FIELDS BY EVENT TAG
-  assign seed_pt_min   = frame_tag ? copy[1][14:0] : copy[0][14:0];
-  assign overlap_r2    = seeds_tag ? copy[1][78:61] : copy[0][78:61];
-  assign replay_config = replay_tag ? {copy[1][206:79], copy[1][60:15]} : {copy[0][206:79], copy[0][60:15]};
+  assign seed_pt_min      = frame_tag ? copy[1][14:0] : copy[0][14:0];
+  assign seed_quality_cut = frame_tag ? copy[1][207] : copy[0][207];
+  assign overlap_r2       = seeds_tag ? copy[1][78:61] : copy[0][78:61];
+  assign replay_config    = replay_tag ? {copy[1][206:79], copy[1][60:15]} : {copy[0][206:79], copy[0][60:15]};
 
   // STATUS
   // The snapshot is held still while the request is up.

@@ -13,7 +13,7 @@ module ttf_config_ring (
 
   output logic         transfer_request,
   output logic         transfer_valid,
-  output logic [206:0] transfer_data,
+  output logic [207:0] transfer_data,
   input  logic         transfer_acknowledge,
 
   input  logic         status_request,
@@ -238,7 +238,7 @@ module ttf_config_ring (
 
   // SHADOW
   logic         shadow_clk;
-  logic [206:0] shadow_q;
+  logic [207:0] shadow_q;
 
   ttf_clock_gate u_shadow_gate (
     .clk       (ring_clk),
@@ -248,7 +248,7 @@ module ttf_config_ring (
   );
 
   always_ff @(posedge shadow_clk) begin
-    shadow_q <= ring_q[206:0];
+    shadow_q <= ring_q;
   end
 
   assign transfer_data = shadow_q;

@@ -1,4 +1,4 @@
-// Seed sorter: keeps the twelve highest-pT tracks at or above the seed threshold, two insertions a cycle.
+// Seed sorter: keeps the twelve highest-pT tracks that pass the seed cuts, two insertions a cycle.
 module ttf_seed_sorter (
   input  logic              clk,
   input  logic              reset_n,
@@ -11,6 +11,9 @@ module ttf_seed_sorter (
   input  logic [6:0]        address_a,
   input  logic [6:0]        address_b,
   input  logic [14:0]       seed_pt_min,
+  input  logic              seed_quality_cut,
+  input  logic              quality_a,   // track bit 53
+  input  logic              quality_b,
   input  logic              frame_end,
   input  logic              frame_good_end,
   input  logic              frame_tag,
@@ -23,12 +26,17 @@ module ttf_seed_sorter (
   localparam int SEEDS = 12;
 
   // PAIR ORDER
+  logic candidate_a;
+  logic candidate_b;
   logic eligible_a;
   logic eligible_b;
   logic b_first;
 
-  assign eligible_a = accept_a & (track_a[14:0] >= seed_pt_min);
-  assign eligible_b = accept_b & (track_b[14:0] >= seed_pt_min);
+  // The quality term joins the early acceptance term, so the comparator's path keeps its length
+  assign candidate_a = accept_a & (!seed_quality_cut | quality_a);
+  assign candidate_b = accept_b & (!seed_quality_cut | quality_b);
+  assign eligible_a  = candidate_a & (track_a[14:0] >= seed_pt_min);
+  assign eligible_b  = candidate_b & (track_b[14:0] >= seed_pt_min);
 
   // Stream A goes first on equal pT
   assign b_first = eligible_b & (!eligible_a | (track_b[14:0] > track_a[14:0]));

@@ -142,6 +142,7 @@ module ttf_top (
 
   // SEED SORTER
   logic [14:0]       seed_pt_min;
+  logic              seed_quality_cut;
   logic              result_ready;
   logic              result_tag;
   logic [11:0][57:0] result;
@@ -157,6 +158,9 @@ module ttf_top (
     .address_a      (address_a),
     .address_b      (address_b),
     .seed_pt_min    (seed_pt_min),
+    .seed_quality_cut (seed_quality_cut),
+    .quality_a      (track_a[53]),
+    .quality_b      (track_b[53]),
     .frame_end      (frame_end),
     .frame_good_end (frame_good_end),
     .frame_tag      (frame_tag),
@@ -669,7 +673,7 @@ module ttf_top (
   // CONFIGURATION
   logic         transfer_request;
   logic         transfer_valid;
-  logic [206:0] transfer_data;
+  logic [207:0] transfer_data;
   logic         transfer_acknowledge;
   logic         status_request;
   logic [34:0]  status_word;
@@ -717,6 +721,7 @@ module ttf_top (
     .list_tag             (list_tag),
     .frame_tag            (frame_tag),
     .seed_pt_min          (seed_pt_min),
+    .seed_quality_cut     (seed_quality_cut),
     .replay_tag           (replay_tag),
     .replay_config        (event_config),
     .seeds_tag            (result_tag),

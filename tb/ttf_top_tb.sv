@@ -121,6 +121,7 @@ module ttf_top_tb;
 
   string test_name;
   string case_name;
+  string cases_folder;
   int failures = 0;
   bit finished = 1'b0;
 
@@ -165,7 +166,7 @@ module ttf_top_tb;
 
   // Each memory is filled with a marker in a spare top bit, so that a short file shows up.
   task automatic load_vectors();
-    string folder = {"tests/cases/", case_name};
+    string folder = {cases_folder, "/", case_name};
     string path;
     int lines;
     int expect_lines;
@@ -1201,6 +1202,7 @@ module ttf_top_tb;
 
   task automatic test_core_reset();
     int index;
+    int cut;
 
     start_up();
     stream_on = 1'b1;
@@ -1238,6 +1240,30 @@ module ttf_top_tb;
     ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
     while (reset_request > 0 || reset_count > 0)
       @(posedge clk);
+    wait_reload();
+    wait_frames(8);
+
+    // A capture clears ring bits 207 to 35, and the core reset after it must still reload seed_quality_cut from the
+    // shadow. The case's last configuration sets the cut, and its frames from its apply cycle on show it.
+    cut = config_count - 1;
+    if (!config_memory[cut][207])
+      abort($sformatf("configuration %0d of case %s does not set seed_quality_cut", cut, case_name));
+    while (stimulus_index < int'(config_memory[cut][239:208]) && stimulus_index < stimulus_cycles)
+      @(posedge clk);
+    hold_after_frame();
+    ring_load(cut);
+    resume();
+    wait_frames(2);
+    wait_cycles(11);
+    ring_update_issue(cut, index);
+    ring_update_settle(index);
+    wait_frames(4);
+    hold_after_frame();
+    capture_and_check("with the seed quality cut in force", 0);
+    resume();
+    wait_frames(2);
+    wait_cycles(23);
+    core_reset(5, 1'b1);
     wait_reload();
     wait_frames(8);
 
@@ -1514,6 +1540,8 @@ module ttf_top_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
+    if (!$value$plusargs("cases=%s", cases_folder))
+      cases_folder = "tests/cases";
     load_vectors();
     if (!finished) begin
       watchdog_cycles = 4 * stimulus_cycles + 150000;

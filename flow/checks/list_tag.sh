@@ -3,9 +3,7 @@ set -uo pipefail
 
 mutant_edit=${1:-flow/checks/tag_register_mutant.sed}
 work=${CHECK_WORK:-${OWN_WORK:-build/own_checks}/list_tag}
-# The RTL folder: the released one, or an ECO's patched copy with the define that the miter needs for it.
 rtl=${CHECK_RTL:-rtl}
-defines=${CHECK_DEFINES:-}
 
 fail() {
   echo "FAIL list tag: $*"
@@ -58,9 +56,9 @@ cover: smtbmc yices
 unrestricted: smtbmc yices
 
 [script]
-prove: read_slang $defines --top ttf_list_tag_proof $(echo $sources)
-cover: read_slang $defines --top ttf_list_tag_proof $(echo $sources)
-unrestricted: read_slang $defines -D UNRESTRICTED --top ttf_list_tag_proof $(echo $sources)
+prove: read_slang --top ttf_list_tag_proof $(echo $sources)
+cover: read_slang --top ttf_list_tag_proof $(echo $sources)
+unrestricted: read_slang -D UNRESTRICTED --top ttf_list_tag_proof $(echo $sources)
 prep -top ttf_list_tag_proof
 setundef -zero -init
 

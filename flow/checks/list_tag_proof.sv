@@ -1,10 +1,4 @@
 // Miter of the collection chain and the core configuration against copies whose chain has a mutated tag register.
-// With SEED_QUALITY_CUT defined it reads release 1.1's configuration (ECO 1): a 208-bit ring word and the cut bit.
-`ifdef SEED_QUALITY_CUT
-`define TTF_RING_TOP 207
-`else
-`define TTF_RING_TOP 206
-`endif
 module ttf_list_tag_proof (
   input  logic              clk,
   input  logic              reset_n,
@@ -18,7 +12,7 @@ module ttf_list_tag_proof (
 
   input  logic              transfer_request,
   input  logic              transfer_valid,
-  input  logic [`TTF_RING_TOP:0] transfer_data,
+  input  logic [207:0]      transfer_data,
   input  logic              status_acknowledge,
   input  logic [15:0]       dropped_tracks,
   input  logic [7:0]        bad_events,
@@ -108,9 +102,7 @@ module ttf_list_tag_proof (
       .list_tag             (list_tag[m]),
       .frame_tag            (frame_tag),
       .seed_pt_min          (seed_pt_min[m]),
-`ifdef SEED_QUALITY_CUT
       .seed_quality_cut     (seed_quality_cut[m]),
-`endif
       .replay_tag           (replay_tag),
       .replay_config        (replay_config[m]),
       .seeds_tag            (seeds_tag),
@@ -129,10 +121,6 @@ module ttf_list_tag_proof (
 
   // OUTPUTS
   logic same;
-
-`ifndef SEED_QUALITY_CUT
-  assign seed_quality_cut = '0;
-`endif
 
   assign same = loaded[0] == loaded[1]
               && found[0] == found[1]

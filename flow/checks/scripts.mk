@@ -133,9 +133,8 @@ check-ir:
 # The mutant of u_collect.tag_q that survives the bench is proved to change no output while lists keep their
 # spacing at the tau port.
 LIST_TAG_RTL ?= rtl
-LIST_TAG_DEFINES ?=
 check-list-tag:
-	$(OWN_CHECK) list-tag -- env CHECK_RTL=$(LIST_TAG_RTL) CHECK_DEFINES='$(LIST_TAG_DEFINES)' flow/checks/list_tag.sh
+	$(OWN_CHECK) list-tag -- env CHECK_RTL=$(LIST_TAG_RTL) flow/checks/list_tag.sh
 
 # TILE STORE MUTANTS
 # The two tile mutants that survive the bench, a slot gate on the inverted clock and a store write without its

@@ -10,8 +10,7 @@ HANDOFF_STAMPS := $(HANDOFF)/stamps
 HANDOFF_OPENROAD = env TILE_DONT_USE='$(TILE_DONT_USE)' TILE_VIEWS=$(TILE_VIEWS) \
   openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash
 
-# Each level's database and whole signoff run. An ECO hands off its own top with the same tile.
-HANDOFF_TOP_TARGET ?= top-final
+# Each level's database and whole signoff run
 HANDOFF_DB_ttf_tile = $(TILE_FINAL_DB)
 HANDOFF_DB_ttf_top = $(TOP_FINAL_DB)
 HANDOFF_SIGNOFF_ttf_tile = $(TILE_SIGNOFF)
@@ -28,7 +27,7 @@ handoff-folders:
 
 # TOP TIMING MODEL AND LEF
 # One corner a session, since several corners loaded together give the fast view the slow clock arrivals.
-handoff-top-views: handoff-folders $(HANDOFF_TOP_TARGET)
+handoff-top-views: handoff-folders top-final
 	for corner in SS FF; do \
 	  name=$(HANDOFF_TOP)/ttf_top_$$(echo $$corner | tr A-Z a-z); \
 	  views="-o $$name.lib -o $$name.rpt"; \
@@ -42,7 +41,7 @@ handoff-top-views: handoff-folders $(HANDOFF_TOP_TARGET)
 	done
 
 # CONSTRAINTS BY MODE
-handoff-sdc: handoff-folders $(HANDOFF_TOP_TARGET)
+handoff-sdc: handoff-folders top-final
 	for level in ttf_tile ttf_top; do \
 	  for mode in func shift; do \
 	    database=$$(test $$level = ttf_top && echo $(HANDOFF_DB_ttf_top) || echo $(HANDOFF_DB_ttf_tile)); \
@@ -59,7 +58,7 @@ handoff-sdc: handoff-folders $(HANDOFF_TOP_TARGET)
 
 # DATABASES, GDS, NETLISTS, PARASITICS AND TILE VIEWS
 # The tile's LEF and Liberty are the views that the top was built and signed off with.
-handoff-copies: handoff-folders $(HANDOFF_TOP_TARGET)
+handoff-copies: handoff-folders top-final
 	for level in ttf_tile ttf_top; do \
 	  folder=$$(dirname $$(test $$level = ttf_top && echo $(HANDOFF_DB_ttf_top) || echo $(HANDOFF_DB_ttf_tile))); \
 	  signoff=$$(test $$level = ttf_top && echo $(HANDOFF_SIGNOFF_ttf_top) || echo $(HANDOFF_SIGNOFF_ttf_tile)); \
@@ -80,12 +79,6 @@ handoff-slice: handoff-folders tile-final
 	cp $(HANDOFF)/work/logs/slice.log $(HANDOFF_TILE)/slice_report.txt
 
 # C MODEL
-# The model's sources and the programs built from them. An ECO hands off its patched copy of the model, built and
-# checked against its own cases by HANDOFF_MODEL_TARGET.
-HANDOFF_MODEL_TARGET ?= model
-HANDOFF_MODEL_SOURCE ?= model
-HANDOFF_MODEL_BUILD ?= build/model
 handoff-model: handoff-folders
-	$(MAKE) $(HANDOFF_MODEL_TARGET)
-	cp $(addprefix $(HANDOFF_MODEL_SOURCE)/,Makefile *.c *.h gen_tables.py) \
-	  $(HANDOFF_MODEL_BUILD)/ttf_check $(HANDOFF_MODEL_BUILD)/ttf_gen $(HANDOFF)/model/
+	$(MAKE) model
+	cp model/Makefile model/*.c model/*.h model/gen_tables.py build/model/ttf_check build/model/ttf_gen $(HANDOFF)/model/
