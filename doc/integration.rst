@@ -187,12 +187,16 @@ lower.
 Resets
 ~~~~~~
 
-==============  ================  =====================  ============  ==========================
-reset           pin               synchronizer           clock         release
-==============  ================  =====================  ============  ==========================
-``rst_n``       west, y = 120.16  ``u_core_reset_sync``  ``clk``       second edge after the rise
-``ring_rst_n``  north, x = 29.34  ``u_ring_reset_sync``  ``ring_clk``  second edge after the rise
-==============  ================  =====================  ============  ==========================
+==============  ================  =======================  ============  ==========================
+reset           pin               synchronizer             clock         release
+==============  ================  =======================  ============  ==========================
+``rst_n``       west, y = 120.16  ``u_core_reset_sync``    ``clk``       second edge after the rise
+``ring_rst_n``  north, x = 29.34  ``u_ring_reset_sync``    ``ring_clk``  second edge after the rise
+``ring_rst_n``                    ``u_status_reset_sync``  ``clk``       second edge after the rise
+==============  ================  =======================  ============  ==========================
+
+The third synchronizer resets the core's side of the status handshake,
+which a core reset leaves running.
 
 Both resets are active low and asserted asynchronously at their
 synchronizer, which releases them on its clock. Behind the synchronizers
@@ -233,7 +237,11 @@ idle. It is also high while the ring is in reset, and after the ring
 reset is released for at least 4 ``ring_clk`` cycles, until the core's
 acknowledge is seen low and a status word has arrived from the core. A
 transfer that the core asks for after a core reset counts as pending,
-and ``ring_busy`` can then rise without an update from the master.
+and ``ring_busy`` can then rise without an update from the master. The
+status words keep flowing during a core reset, so the reload's
+``ring_busy`` rises within a few status words of the assertion of
+``rst_n``, often while ``rst_n`` is still low, and falls once the core
+has left its reset and taken the shadow.
 
 The ring inputs are registered at their pins. ``ring_busy`` rises on the
 edge that samples an accepted ``ring_update``, so the master never sees

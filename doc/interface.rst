@@ -213,27 +213,31 @@ bits         field                       meaning
 
 The counters are cleared only by the core reset. The status reaches the
 ring side by its own handshake and is at most about 12 ``ring_clk``
-cycles old when captured. The ring side keeps its last status word
-through a ring reset, so a capture in the first cycle after a ring reset
-reads the core's status and not zeros. The core's reload request after
-a core reset travels in the same status word.
+cycles old when captured. That handshake is reset by the ring reset
+alone, so status words keep arriving during a core reset, with the
+counters and flags at their reset values. The ring side keeps its last
+status word through a ring reset, so a capture in the first cycle after
+a ring reset reads the core's status and not zeros. The core's reload
+request after a core reset travels in the same status word.
 
 Transfers, copies and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core holds two configuration copies. Each event is tagged at its
-frame's first cycle (the cycle after the previous aligned ``last``) with
-the copy that is current then, and the sorter, the tiles and the arbiter
-all use the tagged copy. A transfer from the ring is written into the
-copy that is not current, once no event in flight is tagged with it; the
+The core holds two configuration copies. A frame is tagged with the copy
+that is current in its first cycle with a track word (``valid`` high on
+either stream), or in the cycle of its aligned ``last`` if it has no
+track word, and the sorter, the tiles and the arbiter all use the tagged
+copy. A frame holds no copy before it is tagged, so idle streams never
+hold up an update. A transfer from the ring is written into the copy
+that is not current, once no event in flight is tagged with it; the
 written copy then becomes current, and the core acknowledges.
 
 ==================================================  ====================================================
 case                                                outcome
 ==================================================  ====================================================
 transfer arrives while the older copy is in use     the request waits; events in flight keep their copy
-transfer becomes current at an event boundary       events tagged before keep the old copy whole; the
-                                                    next frame is tagged with the new one
+transfer becomes current                            events tagged before keep the old copy whole; a
+                                                    frame that is not yet tagged takes the new one
 ring reset alone, no transfer pending               the core keeps running on its current copy; the
                                                     shadow's valid flag is cleared
 ring reset alone, transfer pending                  the shadow data is never reset or changed until the
@@ -241,20 +245,26 @@ ring reset alone, transfer pending                  the shadow data is never res
                                                     takes the whole update or none of it; the core keeps
                                                     its current copy in the second case
 core reset alone                                    both copies become invalid, events are dropped and
-                                                    counted, and the core asks the ring for the shadow;
-                                                    a valid shadow is sent and becomes current; an
+                                                    counted, and the core asks the ring for the shadow,
+                                                    which it can do while ``rst_n`` is still low; a
+                                                    valid shadow is sent and becomes current; an
                                                     invalid one is answered as none, ``ring_busy`` falls,
                                                     and the core keeps dropping until an update
 core reset during a transfer                        the transfer is abandoned by the core; the shadow,
                                                     which holds that update, is what the reload brings,
                                                     so the newest update is the one restored
-both resets together                                no valid copy and no valid shadow; events are
-                                                    dropped until an update
+both resets together                                no valid copy and no valid shadow, whatever the
+                                                    ring held before and in whichever order the resets
+                                                    end; a pending update is dropped, and events are
+                                                    dropped and counted until an update
 ==================================================  ====================================================
 
 No port accepts a transfer while the logic behind it is in reset: during
 the core reset ``tau_valid`` is low and tracks are ignored, and during
 the ring reset the ring ignores its controls and ``ring_busy`` is high.
+The ring's transfer request falls, and the ring stops taking status
+words, as soon as ``ring_rst_n`` is asserted, before any ``ring_clk``
+edge, so the core never takes a request from before a ring reset.
 The first cycle after either reset ends is an ordinary cycle.
 
 Event buffer

@@ -128,15 +128,18 @@ Configuration
 -------------
 
 The configuration fields and the ring protocol are given in the
-interface. The core holds two copies, each with a valid flag. Events are
-tagged with the current copy at the first cycle of their frame, which is
-the cycle after the previous aligned ``last``. The sorter uses the
-tagged copy's ``seed_pt_min``. The top drives the tiles' ``cfg_*`` bus
-from the tagged copy with ``replay_first``, and the arbiter keeps the
-tagged ``overlap_r2`` with the event's seeds. Each copy has a count of
-events in flight that use it, raised when an event is tagged and lowered
-when its list has left (or it was dropped). A pending transfer is written
-into the non-current copy only when that count is zero.
+interface. The core holds two copies, each with a valid flag. A frame is
+tagged with the current copy in its first cycle with a track word on
+either stream, or at its aligned ``last`` if it has none. The sorter
+uses the tagged copy's ``seed_pt_min``. The top drives the tiles'
+``cfg_*`` bus from the tagged copy with ``replay_first``, and the
+arbiter keeps the tagged ``overlap_r2`` with the event's seeds. Each
+copy has a count of events in flight that use it, raised when a frame is
+tagged and lowered when its list has left (or it was dropped). A pending
+transfer is written into the non-current copy only when that count is
+zero. A frame that has seen no track word holds no copy, so streams that
+stop after an aligned ``last`` leave both counts at zero once the last
+list has left, and any number of updates then go through.
 
 The ring side follows the request/acknowledge handshake of the Radar FPGA
 CDC modules (cdc_handshake), with four phases:
@@ -149,17 +152,28 @@ CDC modules (cdc_handshake), with four phases:
    and is idle.
 
 The shadow has no reset. Its valid flag, ``req`` and the ring's state are
-reset by the ring reset. The shadow is written only by ``ring_update``,
-which is accepted only when the handshake is idle, so it never changes
-while the core may still read it. After a ring reset the ring keeps
+reset by the ring reset, and ``req`` is gated by the synchronized ring
+reset, which asserts without a clock edge. Otherwise ``req`` and the
+valid flag would show their state from before the reset, or from
+power-up, until the first ``ring_clk`` edge in reset, and a core that
+leaves its own reset within that window would take them. The shadow is
+written only by ``ring_update``, which is accepted only when the
+handshake is idle, so it never changes while the core may still read
+it. After a ring reset the ring keeps
 ``ring_busy`` high for 4 ``ring_clk`` cycles, until ``ack`` is seen low and
 until a status word has arrived. At these clock rates that covers the
 core's synchronizer and one write (under 10 ns in all).
 
 Status crosses the other way by a second four-phase handshake that runs
-without pause: the core holds a snapshot of its counters still while its
-request is up. The core asks for a reload with a ``need`` bit in that
-word after its reset. The ring answers with a transfer of the shadow that
+without pause: the core loads a snapshot of its counters only while its
+request is low and the ring's acknowledge is seen low, so the word is
+still from the rise of the request until the ring has taken it. Both
+sides of this handshake are reset by the ring reset alone (the core's
+side through a third ``ttf_reset_sync`` on ``clk``), so a core reset
+never ends it from one side while the ring may still sample the word,
+and the ring stops sampling as soon as its reset is asserted. During a
+core reset the words carry the reset values. The core asks for a reload
+with a ``need`` bit in that word after its reset. The ring answers with a transfer of the shadow that
 carries the shadow's valid flag. A transfer whose flag is clear makes no
 copy valid, answers ``need``, and lets ``ring_busy`` fall. The ring reads
 ``need`` only from the second status word after a transfer ends, since
@@ -211,7 +225,7 @@ Reset and drop handling
 -----------------------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and released by
-``ttf_reset_sync``. Behind them all logic has synchronous reset, because
+``ttf_reset_sync``, ``ring_rst_n`` on both clocks. Behind them all logic has synchronous reset, because
 ASAP7's scan flops have none. The core reset reaches the tiles through a
 pipeline of equal depth.
 

@@ -2,6 +2,7 @@
 module ttf_config (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         status_reset_n,   // the ring reset, synchronized to clk
   input  logic         scan_mode,
 
   input  logic         transfer_request,
@@ -48,7 +49,7 @@ module ttf_config (
 
   ttf_sync u_status_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (reset_n),
+    .rst_n    (status_reset_n),
     .async_in (status_acknowledge),
     .sync_out (status_acknowledge_sync)
   );
@@ -141,12 +142,15 @@ module ttf_config (
   assign replay_config    = replay_tag ? {copy[1][206:79], copy[1][60:15]} : {copy[0][206:79], copy[0][60:15]};
 
   // STATUS
-  // The snapshot is held still while the request is up.
+  // The status handshake is reset by the ring reset alone, so that a core reset never ends it from one side: the
+  // word is loaded only while the request is low and the ring's acknowledge is seen low, and is held still from the
+  // rise of the request until the acknowledge has risen and fallen again. During a core reset the word takes the
+  // reset values of the counters and flags.
   logic        status_request_q;
   logic [34:0] status_word_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!status_reset_n) begin
       status_request_q <= 1'b0;
     end else if (!status_request_q & !status_acknowledge_sync) begin
       status_request_q <= 1'b1;

@@ -71,7 +71,9 @@ module ttf_config_ring (
   logic        status_acknowledge_q;
   logic        status_received;
 
-  assign status_received = status_request_sync & !status_acknowledge_q;
+  // The reset, which asserts without waiting for a clock edge, stops the sampling at once: the core side of the
+  // status handshake is reset with the ring and may load a new word in the next core cycles.
+  assign status_received = reset_n & status_request_sync & !status_acknowledge_q;
 
   logic        status_seen_q;
 
@@ -203,7 +205,9 @@ module ttf_config_ring (
     end
   end
 
-  assign transfer_request = state_q == REQUEST;
+  // The request is gated by the reset, which asserts without waiting for a clock edge, so that the core never sees
+  // the power-up or pre-reset state of state_q and transfer_valid_q before the first ring_clk edge in reset.
+  assign transfer_request = reset_n & (state_q == REQUEST);
   assign transfer_valid   = transfer_valid_q;
   assign ring_busy        = busy_q;
 

@@ -76,7 +76,6 @@ module ttf_input (
   // FRAME CHECKS
   logic       resync_q;
   logic [6:0] since_last_q;   // cycles since the last aligned last, saturating at 64
-  logic       frame_start_q;
   logic       tagged_q;
   logic       frame_tag_q;
   logic       aligned;
@@ -94,10 +93,11 @@ module ttf_input (
   assign bad_last = one_sided | (aligned & early & !resync_q);
   assign dropping = resync_q | !config_valid | bad_last;
 
-  // A frame is tagged in its first cycle with the copy that is current then
-  assign tag_increment  = frame_start_q & !resync_q;
+  // A frame is tagged with the copy that is current in its first cycle with a track word on either stream, or in
+  // the cycle of its aligned last if it has none. Until then it holds no copy.
+  assign tag_increment  = !tagged_q & !resync_q & (valid_a_q | valid_b_q | aligned);
   assign frame_tagged   = tagged_q | tag_increment;
-  assign frame_tag      = frame_start_q ? current_copy : frame_tag_q;
+  assign frame_tag      = tagged_q ? frame_tag_q : current_copy;
   assign frame_end      = aligned | one_sided;
   assign frame_good_end = aligned & !early & frame_tagged;
   assign tag_decrement  = bad_last & frame_tagged;
@@ -107,11 +107,9 @@ module ttf_input (
     if (!reset_n) begin
       resync_q      <= 1'b1;
       since_last_q  <= EVENT_PERIOD;
-      frame_start_q <= 1'b0;
       tagged_q      <= 1'b0;
     end else begin
       resync_q      <= bad_last | !config_valid | (resync_q & !aligned);
-      frame_start_q <= aligned;
       tagged_q      <= frame_tagged & !frame_end;
       if (aligned) begin
         since_last_q <= 7'd1;

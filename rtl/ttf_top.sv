@@ -55,6 +55,16 @@ module ttf_top (
     .rst_n_sync  (ring_reset_n)
   );
 
+  // The ring reset in the core's domain resets the core side of the status handshake
+  logic status_reset_n;
+
+  ttf_reset_sync u_status_reset_sync (
+    .clk         (clk),
+    .rst_n_async (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_sync  (status_reset_n)
+  );
+
   // INPUT
   logic            accept_a;
   logic            accept_b;
@@ -701,6 +711,7 @@ module ttf_top (
   ttf_config u_config (
     .clk                  (clk),
     .reset_n              (core_reset_n),
+    .status_reset_n       (status_reset_n),
     .scan_mode            (scan_mode),
     .transfer_request     (transfer_request),
     .transfer_valid       (transfer_valid),
@@ -727,5 +738,21 @@ module ttf_top (
     .seeds_tag            (result_tag),
     .overlap_r2           (seeds_overlap_r2)
   );
+
+  // ASSERTION
+  // The status word is held from the rise of the core's status request until the ring's acknowledge rises, unless
+  // the ring reset ends the handshake first: the ring samples it in that window. The two registers serve the
+  // assertion alone, and synthesis removes them with it.
+  logic        status_exposed_q;
+  logic [34:0] status_held_q;
+
+  always_ff @(posedge clk) begin
+    status_exposed_q <= status_reset_n & !status_acknowledge & (status_exposed_q | status_request);
+    status_held_q    <= status_word;
+    if (status_reset_n & !status_acknowledge & status_exposed_q) begin
+      assert (status_word == status_held_q)
+        else $error("status word changed while the ring may sample it");
+    end
+  end
 
 endmodule

@@ -39,7 +39,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "each reset is asserted asynchronously and released through its own two-flop reset synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,6 +2,7 @@
 module ttf_list_tag_proof (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              status_reset_n,
   input  logic              scan_mode,
 
   input  logic [11:0]       cand_valid,
@@ -82,6 +83,7 @@ module ttf_list_tag_proof (
     ttf_config u_config (
       .clk                  (clk),
       .reset_n              (reset_n),
+      .status_reset_n       (status_reset_n),
       .scan_mode            (scan_mode),
       .transfer_request     (transfer_request),
       .transfer_valid       (transfer_valid),
