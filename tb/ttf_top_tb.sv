@@ -18,6 +18,13 @@ module ttf_top_tb;
   localparam int RING_TIMEOUT = 400;              // ring cycles
   localparam int UPDATE_RING_CYCLES = 12;         // ring_update to ring_busy low, once the older copy is free
   localparam int SWEEP_STEPS = 12;
+  localparam int STATUS_ROUND = 6;                // ring cycles from one status request to the next
+  localparam int STATUS_SWEEP_STEPS = 12;
+  localparam real STATUS_SWEEP_STEP_NS = 5.0;
+  localparam int BOTH_RESETS_STEPS = 3;
+  localparam real BOTH_RESETS_FIRST_NS = 0.1;
+  localparam real BOTH_RESETS_STEP_NS = 0.4;
+  localparam int BOTH_RESETS_CORE_EDGES = 5;      // falling clk edges, so rst_n is low for 4 to 5 cycles
   localparam int SATURATION_CYCLES = 32768 + SECTOR_DEPTH;   // two tracks a cycle
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.3;            // keeps ring edges off the core clock grid
@@ -248,7 +255,7 @@ module ttf_top_tb;
   // A frame ends with every cycle that has a last on either stream, as in the model's events.
   int frame_count = 0;
   int frame_T [MAX_FRAMES];                       // drive cycle of the last
-  int frame_tag [MAX_FRAMES];                     // first cycle of the frame
+  int frame_tag [MAX_FRAMES];                     // cycle that tagged it with a copy, or OPEN_CYCLE
   bit frame_aligned [MAX_FRAMES];
   int frame_epoch [MAX_FRAMES];
   int frame_total [MAX_FRAMES];                   // tracks seen by the core in ordinary cycles
@@ -270,6 +277,7 @@ module ttf_top_tb;
   config_state_t config_state = CONFIG_INVALID;
   resync_t resync = RESYNC_ON;
   int previous_aligned = -EVENT_PERIOD;
+  int open_tag = OPEN_CYCLE;
   int open_total = 0;
   int open_stored = 0;
   int open_sector [8] = '{default: 0};
@@ -369,7 +377,7 @@ module ttf_top_tb;
       return;
     end
     frame_T[f] = cycle;
-    frame_tag[f] = previous_aligned + 1;
+    frame_tag[f] = open_tag;
     frame_aligned[f] = aligned;
     frame_epoch[f] = epoch;
     frame_total[f] = open_total;
@@ -391,6 +399,7 @@ module ttf_top_tb;
                        f, event_memory[f][32] ? "good" : "not good", frame_reason[f]));
     end
 
+    open_tag = OPEN_CYCLE;
     open_total = 0;
     open_stored = 0;
     open_sector = '{default: 0};
@@ -458,6 +467,7 @@ module ttf_top_tb;
     if (epoch >= MAX_EPOCHS)
       abort("too many core resets for the bench's tables");
     config_state = CONFIG_INVALID;
+    open_tag = OPEN_CYCLE;
     open_total = 0;
     open_stored = 0;
     open_sector = '{default: 0};
@@ -528,6 +538,12 @@ module ttf_top_tb;
 
     // input rules
     ordinary = rst_n && cycle - reset_release_cycle >= SYNC_EDGES;
+
+    // A frame takes its copy with its first track word, or with its aligned last if it has none. While the input
+    // resynchronizes no frame is tagged.
+    if (ordinary && open_tag == OPEN_CYCLE && resync != RESYNC_ON
+        && (word[128] || word[130] || (word[129] && word[131])))
+      open_tag = cycle;
     if (ordinary && word[128])
       count_track(word[26:24], 1'b0);
     if (ordinary && word[130])
@@ -641,6 +657,11 @@ module ttf_top_tb;
       if (frame_aligned[f] && frame_T[f] == target)
         found = f;
 
+    // A frame that must give no list is passed over once it ends, so it is looked for behind resolve_next as well.
+    for (int f = resolve_next - 1; found < 0 && f >= 0 && frame_T[f] >= target; f--)
+      if (frame_aligned[f] && frame_T[f] == target && frame_expect[f] == LIST_NONE)
+        found = f;
+
     if (found >= 0 && frame_expect[found] == LIST_NONE) begin
       fail($sformatf("frame %0d (T=%0d) gave a list, but must give none (%s)", found, frame_T[found],
                      frame_reason[found]));
@@ -743,6 +764,7 @@ module ttf_top_tb;
   int ring_assert_cycle = SYNC_EDGES;
   int ring_release_cycle = 0;
   bit ring_busy_seen = 1'b1;
+  bit ring_busy_risen = 1'b0;                     // ring_busy seen high since the flag was last cleared
   bit ring_out_seen = 1'b0;
   bit ring_busy_reported = 1'b0;
   bit sweep_reset_done = 1'b0;
@@ -770,6 +792,7 @@ module ttf_top_tb;
 
     @(negedge ring_clk);
     ring_busy_seen = ring_busy;
+    ring_busy_risen |= ring_busy;
     ring_out_seen = ring_data_out;
 
     busy_required = (!ring_rst_n && ring_cycle > ring_assert_cycle)
@@ -879,7 +902,7 @@ module ttf_top_tb;
   function automatic int tagged_before_done(int tag_limit, int newer_content);
     int done_ring = 0;
 
-    if (previous_aligned + 1 < tag_limit)
+    if (open_tag < tag_limit)
       return -1;
     for (int f = 0; f < frame_count; f++) begin
       if (frame_epoch[f] != epoch || frame_tag[f] >= tag_limit)
@@ -923,6 +946,10 @@ module ttf_top_tb;
 
   task automatic ring_update_settle(int index);
     wait_ring_idle("after an update");
+    update_settled(index);
+  endtask
+
+  function automatic void update_settled(int index);
     update_settle[index] = cycle;
     check_transfer_time(index);
     if (update_may_fail[index]) begin
@@ -933,13 +960,13 @@ module ttf_top_tb;
       if (current_copy_expected >= 0)
         current_copy_expected = 1 - current_copy_expected;
     end
-  endtask
+  endfunction
 
   // After a core reset the core asks for the shadow again, which holds ring_busy high until the reload ends.
-  task automatic wait_reload();
+  task automatic wait_reload(bit risen_before = 1'b0);
     int quiet = 0;
     int n = 0;
-    bit risen = 1'b0;
+    bit risen = risen_before;
 
     while (n < RING_TIMEOUT && !(risen && quiet >= RELOAD_QUIET)) begin
       ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
@@ -1069,16 +1096,35 @@ module ttf_top_tb;
       fail($sformatf("status %s: bits 207 to 35 are %044h, not zero", label, status[207:35]));
   endfunction
 
+  // A capture right after a core reset returns the word of before the reset or the reset values, never a mixture
+  // of the two. Which copy is current after the reset is left open.
+  function automatic void check_status_across_reset(logic [207:0] status, logic [207:0] previous, string label);
+    bit held = status[34] == previous[34] && status[32:0] == previous[32:0];
+    bit reset_values = status[32:0] == '0;
+
+    if (!held && !reset_values)
+      fail($sformatf("status %s: bits 34 and 32 to 0 are %09h, neither %09h of before the reset nor reset values",
+                     label, {status[34], status[32:0]}, {previous[34], previous[32:0]}));
+    if (status[33])
+      fail($sformatf("status %s: update_lost is 1 with no update", label));
+    if (status[207:35] != '0)
+      fail($sformatf("status %s: bits 207 to 35 are %044h, not zero", label, status[207:35]));
+  endfunction
+
   logic [207:0] last_status;
+
+  task automatic shift_status(int next_content, output logic [207:0] status);
+    update_lost_expected = 0;
+    ring_shift_word(config_memory[next_content][207:0], status);
+    ring_register = config_memory[next_content][207:0];
+    ring_register_known = 1'b1;
+  endtask
 
   task automatic read_status(string label, int next_content);
     logic [207:0] status;
 
     snapshot_status();
-    update_lost_expected = 0;
-    ring_shift_word(config_memory[next_content][207:0], status);
-    ring_register = config_memory[next_content][207:0];
-    ring_register_known = 1'b1;
+    shift_status(next_content, status);
     check_status(status, label);
     last_status = status;
   endtask
@@ -1131,6 +1177,44 @@ module ttf_top_tb;
     @(posedge clk);
     while (reset_count > 0)
       @(posedge clk);
+  endtask
+
+  // Both resets start offset_ns after a rising edge of ring_clk. The core's ends before the ring's first edge in
+  // reset, while the ring logic still shows what it held before, so nothing of that may reach the core.
+  task automatic both_resets(real offset_ns);
+    @(posedge ring_clk);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    ring_assert_cycle = ring_cycle;
+    ring_release_countdown = 3;
+    ring_reset_asserted();
+    rst_n = 1'b0;
+    reset_count = BOTH_RESETS_CORE_EDGES;
+    reset_lone_tracks = 1'b0;
+    reset_assert_cycle = cycle;
+    core_reset_asserted();
+  endtask
+
+  // With both streams idle after an aligned last and every list out, no frame holds a copy, so each update must be
+  // taken within the handshake time, the second one into the copy that the first one left.
+  task automatic idle_updates(int first, int second);
+    int index;
+
+    if (open_tag != OPEN_CYCLE || list_entries != 0)
+      abort("a frame still holds a copy before the updates with the streams idle");
+    capture_and_check("before the updates with the streams idle", first);
+    for (int k = 0; k < 2; k++) begin
+      ring_update_issue(k == 0 ? first : second, index);
+      while (ring_busy_seen && ring_cycle - update_ring_start[index] <= UPDATE_RING_CYCLES)
+        ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+      if (ring_busy_seen) begin
+        fail($sformatf("update %0d with the streams idle: ring_busy still high %0d ring cycles after ring_update",
+                       index, ring_cycle - update_ring_start[index]));
+        wait_ring_idle("after an update");
+      end
+      update_settled(index);
+      capture_and_check($sformatf("after update %0d with the streams idle", k + 1), k == 0 ? second : 0);
+    end
   endtask
 
   task automatic run_to_end();
@@ -1198,6 +1282,7 @@ module ttf_top_tb;
     join
     drain();
     capture_and_check("at the end", 0);
+    idle_updates(1, 2);
   endtask
 
   task automatic test_core_reset();
@@ -1270,6 +1355,38 @@ module ttf_top_tb;
     hold_after_frame();
     drain();
     capture_and_check("at the end", 0);
+
+    // The status handshake runs through core resets without pause, in rounds that stay in step with ring_cycle. The
+    // resets therefore start at offsets that cover one round, and some land between the core's status request and
+    // the ring's acknowledge.
+    for (int step = 0; step < STATUS_SWEEP_STEPS; step++) begin
+      logic [207:0] previous;
+      logic [207:0] status;
+      string label = $sformatf("right after core reset %0d of the status sweep", step);
+      string outcome;
+
+      if (step > 0)
+        capture_and_check($sformatf("before core reset %0d of the status sweep", step), 0);
+      previous = last_status;
+      do
+        ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+      while (ring_cycle % STATUS_ROUND != 0);
+      #(step * STATUS_SWEEP_STEP_NS);
+      ring_busy_risen = 1'b0;
+      core_reset(4, 1'b0);
+
+      // The capture comes 0 to 2 ring cycles after the reset ends, so that it meets either word. The reload runs
+      // while the status is shifted out.
+      ring_idle(step % 3);
+      ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
+      shift_status(0, status);
+      check_status_across_reset(status, previous, label);
+      wait_reload(ring_busy_risen);
+      outcome = {status[34], status[32:0]} == {previous[34], previous[32:0]} ? "the word of before" : "reset values";
+      $display("STATUS SWEEP step %0d: core reset %.1f ns into the round, capture %0d ring cycles after it, %s", step,
+               step * STATUS_SWEEP_STEP_NS, step % 3, outcome);
+    end
+    capture_and_check("after the status sweep", 0);
   endtask
 
   task automatic test_ring_reset();
@@ -1384,6 +1501,7 @@ module ttf_top_tb;
 
   task automatic test_core_after_ring();
     int index;
+    int loaded;
 
     start_up();
     stream_on = 1'b1;
@@ -1415,6 +1533,38 @@ module ttf_top_tb;
     resume();
     wait_frames(10);
 
+    // Both resets while a transfer waits: the frame held open keeps the older copy in use, so the same word updated
+    // again right after the first update stays requested with its valid flag set.
+    loaded = 1;
+    for (int step = 0; step < BOTH_RESETS_STEPS; step++) begin
+      int first;
+      int next = (loaded + 1) % config_count;
+      real offset_ns = BOTH_RESETS_FIRST_NS + step * BOTH_RESETS_STEP_NS;
+      string label = $sformatf("after both resets %.1f ns after a ring_clk edge", offset_ns);
+
+      wait_cycles(30);
+      hold_now();
+      ring_update_issue(loaded, first);
+      ring_update_settle(first);
+      ring_update_issue(loaded, index);
+      ring_idle(1);
+      if (!ring_busy_seen || open_tag >= update_start[first] - 2)
+        abort({"no transfer waits for the older copy before both resets, ", label});
+      both_resets(offset_ns);
+      wait_reload();
+      resume();
+      wait_frames(4);
+
+      // Every aligned last is counted as unconfigured and gives no list until the host's first update.
+      hold_after_frame();
+      capture_and_check(label, next);
+      ring_update_issue(next, index);
+      ring_update_settle(index);
+      resume();
+      wait_frames(4);
+      loaded = next;
+    end
+
     hold_after_frame();
     drain();
     capture_and_check("at the end", 1);
@@ -1432,6 +1582,13 @@ module ttf_top_tb;
     wait_reload();
     resume();
     wait_frames(12);
+
+    // two updates with the streams idle, then lists under the second
+    hold_after_frame();
+    drain();
+    idle_updates(1, 2);
+    resume();
+    wait_frames(6);
 
     hold_after_frame();
     drain();
