@@ -13,8 +13,11 @@ module ttf_top_tb;
   localparam int RING_BITS = 208;
   localparam int SYNC_EDGES = 2;                  // reset synchronizer, pin release to first ordinary edge
   localparam int RING_INPUT_STAGES = 1;           // ring controls act one edge after their pin register
-  localparam int STATUS_AGE = 16;                 // ring cycles; captured status may lag by about 12
-  localparam int RELOAD_QUIET = 8;                // ring cycles of ring_busy low that close a reload
+  localparam int STATUS_AGE = 12;                 // ring cycles from a status word's load to its capture
+  localparam int LONG_RING_RESET = 30;            // ring cycles
+  localparam int RELOAD_QUIET = 16;               // ring cycles; ring_busy can dip for 13 within a reload
+  localparam int RELOAD_RING_CYCLES = 24;         // release of rst_n to ring_busy low after the reload
+  localparam real LATE_RESET_NS = 40.0;           // from the edge that takes an update to the core reset
   localparam int RING_TIMEOUT = 400;              // ring cycles
   localparam int UPDATE_RING_CYCLES = 12;         // ring_update to ring_busy low, once the older copy is free
   localparam int SWEEP_STEPS = 12;
@@ -460,6 +463,8 @@ module ttf_top_tb;
   int reset_count = 8;
   int reset_assert_cycle = SYNC_EDGES;           // at power-up the synchronizer needs its edges first
   int reset_release_cycle = 0;
+  int reset_release_ring = 0;
+  int reset_assert_ring = 0;
   int lone_cycles = 0;
 
   function automatic void core_reset_asserted();
@@ -512,12 +517,14 @@ module ttf_top_tb;
       reset_count = reset_request;
       reset_request = 0;
       reset_assert_cycle = cycle;
+      reset_assert_ring = ring_cycle;
       core_reset_asserted();
     end else if (reset_count > 0) begin
       reset_count--;
       if (reset_count == 0) begin
         rst_n = 1'b1;
         reset_release_cycle = cycle;
+        reset_release_ring = ring_cycle;
         lone_cycles = reset_lone_tracks ? SYNC_EDGES + 1 : 0;
         core_reset_released();
       end
@@ -772,6 +779,9 @@ module ttf_top_tb;
   bit ring_register_known = 1'b0;
   int ring_quiet = 0;                             // ring cycles since the last control was driven
   bit ring_out_reported = 1'b0;
+  int ring_busy_fell = 0;                         // ring cycle of the edge that last lowered ring_busy
+  int capture_cycle = 0;                          // core cycle that drove the last ring_capture
+  int status_frozen_cycle = OPEN_CYCLE;           // ring reset with no status word since, or OPEN_CYCLE
 
   function automatic bit ring_ordinary();
     return ring_rst_n && ring_cycle - ring_release_cycle >= SYNC_EDGES;
@@ -784,6 +794,8 @@ module ttf_top_tb;
     if (update_lost_expected != 0)
       update_lost_expected = -1;
     ring_register_known = 1'b0;
+    if (status_frozen_cycle == OPEN_CYCLE)
+      status_frozen_cycle = cycle;
   endfunction
 
   // One ring cycle: outputs are sampled and controls set at the falling edge, for the next rising edge.
@@ -791,9 +803,15 @@ module ttf_top_tb;
     bit busy_required;
 
     @(negedge ring_clk);
+    if (ring_busy_seen && !ring_busy)
+      ring_busy_fell = ring_cycle;
     ring_busy_seen = ring_busy;
     ring_busy_risen |= ring_busy;
     ring_out_seen = ring_data_out;
+
+    // ring_busy low after a ring reset shows that a status word has arrived since
+    if (ring_rst_n && ring_cycle > ring_release_cycle && !ring_busy_seen)
+      status_frozen_cycle = OPEN_CYCLE;
 
     busy_required = (!ring_rst_n && ring_cycle > ring_assert_cycle)
                     || (ring_rst_n && ring_cycle - ring_release_cycle < SYNC_EDGES + 4);
@@ -824,8 +842,10 @@ module ttf_top_tb;
       ring_out_reported = 1'b1;
     end
     ring_quiet = shift || update || capture ? 0 : ring_quiet + 1;
-    if (capture)
+    if (capture) begin
       ring_register_known = 1'b0;
+      capture_cycle = cycle;
+    end
 
     ring_shift = shift;
     ring_update = update;
@@ -967,6 +987,9 @@ module ttf_top_tb;
     int quiet = 0;
     int n = 0;
     bit risen = risen_before;
+    int reload_ring;
+    bit alone;
+    string reset_name;
 
     while (n < RING_TIMEOUT && !(risen && quiet >= RELOAD_QUIET)) begin
       ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
@@ -982,6 +1005,22 @@ module ttf_top_tb;
       abort("ring_busy did not rise for the reload after the core reset");
     if (quiet < RELOAD_QUIET)
       abort("ring_busy did not fall after the reload that followed the core reset");
+
+    // Reload time, bounded for a core reset alone. A ring reset since the core reset adds its own recovery.
+    reload_ring = ring_busy_fell - reset_release_ring;
+    alone = ring_release_cycle < reset_assert_ring;
+    if (epoch == 1)
+      reset_name = "power-up reset";
+    else
+      reset_name = $sformatf("core reset %0d", epoch - 1);
+    if (!alone)
+      reset_name = {reset_name, " with a ring reset"};
+    $display("RELOAD %s: ring_busy fell %0d ring cycles after rst_n rose", reset_name, reload_ring);
+    if (reload_ring < 1)
+      fail($sformatf("%s: ring_busy last fell before rst_n rose, not after the reload", reset_name));
+    else if (alone && reload_ring > RELOAD_RING_CYCLES)
+      fail($sformatf("%s: ring_busy fell %0d ring cycles after rst_n rose, over %0d", reset_name, reload_ring,
+                     RELOAD_RING_CYCLES));
 
     for (int k = 0; k < update_count; k++)
       if (update_settle[k] == OPEN_CYCLE)
@@ -1005,9 +1044,13 @@ module ttf_top_tb;
     return value > limit ? limit : value;
   endfunction
 
-  // Ranges cover what may or may not have reached the ring side yet, and frames whose fate is still open.
+  // Ranges cover what may or may not have reached the ring side yet, and frames whose fate is still open. The
+  // capture loads the ring register one edge after the edge that samples it. Until a status word has arrived after
+  // a ring reset, the word held from before that reset is read, so its age counts from the reset.
   function automatic void snapshot_status();
-    int cutoff = cycle - $rtoi(STATUS_AGE * RING_PERIOD_NS / period_ns);
+    int load = capture_cycle + $rtoi((RING_INPUT_STAGES + 0.5) * RING_PERIOD_NS / period_ns);
+    int reference = status_frozen_cycle < load ? status_frozen_cycle : load;
+    int cutoff = reference - $rtoi(STATUS_AGE * RING_PERIOD_NS / period_ns);
     int doubt_unconfigured = 0;
     int last_doubt = 0;
     int maybe_open = 0;
@@ -1192,6 +1235,7 @@ module ttf_top_tb;
     reset_count = BOTH_RESETS_CORE_EDGES;
     reset_lone_tracks = 1'b0;
     reset_assert_cycle = cycle;
+    reset_assert_ring = ring_cycle;
     core_reset_asserted();
   endtask
 
@@ -1352,6 +1396,13 @@ module ttf_top_tb;
     wait_reload();
     wait_frames(8);
 
+    // core reset as soon as an update has ended
+    ring_update_issue(0, index);
+    ring_update_settle(index);
+    core_reset(4, 1'b1);
+    wait_reload();
+    wait_frames(8);
+
     hold_after_frame();
     drain();
     capture_and_check("at the end", 0);
@@ -1387,6 +1438,23 @@ module ttf_top_tb;
                step * STATUS_SWEEP_STEP_NS, step % 3, outcome);
     end
     capture_and_check("after the status sweep", 0);
+
+    // Core resets that land as the core drops the acknowledge of an update, one in each phase of the status round.
+    // The ring sees the transfer end a few cycles later and takes the reload request only from the second status
+    // word after that end, so these reloads are the longest.
+    for (int step = 0; step < STATUS_ROUND; step++) begin
+      wait_ring_idle("before an update");
+      do
+        ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+      while (ring_cycle % STATUS_ROUND != step);
+      ring_drive(1'b0, 1'b1, 1'b0, 1'b0);
+      index = begin_update(0);
+      ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+      #(LATE_RESET_NS - RING_PERIOD_NS / 2.0);
+      core_reset(4, 1'b0);
+      wait_reload(1'b1);
+    end
+    capture_and_check("after the reload sweep", 0);
   endtask
 
   task automatic test_ring_reset();
@@ -1520,6 +1588,15 @@ module ttf_top_tb;
     if (config_state != CONFIG_INVALID)
       fail("the bench expects no configuration after the core reset");
     wait_frames(3);
+
+    // The counters rise with every frame during a long ring reset, and the first capture once ring_busy has fallen
+    // must read a word no older than the status age allows.
+    ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+    ring_reset_now(LONG_RING_RESET);
+    wait_ring_idle("after the long ring reset");
+    ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
+    read_status("captured as ring_busy fell after a long ring reset", 1);
+
     hold_after_frame();
     capture_and_check("with no configuration", 1);
 
