@@ -4,7 +4,7 @@ Lindau-TTF integration notes
 Lindau-TTF (``ttf_top``) is the three-prong tau finder of the Level-1
 track trigger processor, hardened in ASAP7 as one block of 480.60 x
 240.30 um. It takes two 64-bit track streams on its west edge and, 158
-cycles after the last track of an event, sends a list of twelve 64-bit
+cycles after an event's aligned ``last``, sends a list of twelve 64-bit
 tau candidates on its east edge. It is configured through a serial ring
 on its north edge. Inside are twelve copies of the seed tile
 (``ttf_tile``), eight 128 x 64 SRAMs and the top logic, on a 941 ps core

@@ -96,7 +96,10 @@ no valid configuration copy                     the event is dropped and counted
 
 While the input resynchronizes, every track is dropped and counted, up to
 and including the next aligned ``last``, and that ``last`` produces no
-list. The next event after it is the first good one. The input enters
+list. The next event after it is the first good one. The next aligned
+``last`` ends resynchronization whatever its spacing, and is not counted
+in ``bad_events``. A one-sided ``last`` adds to ``bad_events`` while the
+input resynchronizes too. The input enters
 resynchronization when the core reset is released, on a bad ``last``,
 and in every cycle with no valid configuration copy. So an event is never
 processed from part of its frame.
@@ -113,9 +116,11 @@ dropped by the overlap arbiter is the null word, 64'h0, with
 word can't be mistaken for one. Between lists ``tau_valid``,
 ``tau_last`` and ``tau_data`` are low.
 
-The twelfth entry leaves exactly L(n) cycles after T, where
-L(n) = 104 + 2(n-1) + (n-1)(n-2)/2 and n is ``CONE_DEPTH`` (139 at n = 8,
-158 at n = 10). Lists leave in event order, at least 64 cycles apart.
+A receiver samples the twelfth entry, with ``tau_last`` high, on the
+``clk`` edge exactly L(n) edges after the edge that sampled the aligned
+``last`` at T, where L(n) = 104 + 2(n-1) + (n-1)(n-2)/2 and n is
+``CONE_DEPTH`` (139 at n = 8, 158 at n = 10). Lists leave in event
+order, at least 64 cycles apart.
 
 Candidate word
 ~~~~~~~~~~~~~~
@@ -139,7 +144,8 @@ The ring register is ``RING_BITS`` = 208 bits long. On a ``ring_clk``
 edge with ``ring_shift`` high it shifts right: ``ring_data_in`` enters bit
 207 and bit 0 leaves on ``ring_data_out``, which always shows bit 0. A
 host writes a configuration by shifting 208 bits, bit 0 first, and then
-asserting ``ring_update`` for one cycle.
+asserting ``ring_update`` for one cycle. A ring reset clears the ring
+register.
 
 The ring inputs are registered at their pins, so each control acts on
 the ring register one ``ring_clk`` edge after the edge that samples it.
@@ -155,7 +161,8 @@ request                                     outcome
 ==========================================  ===========================================================
 ``ring_update`` with ``ring_busy`` low      the ring register is copied to the shadow, the shadow is
                                             marked valid, and a transfer to the core starts;
-                                            ``ring_busy`` rises on the next edge
+                                            ``ring_busy`` rises on the edge that samples the
+                                            update
 ``ring_update`` with ``ring_busy`` high     ignored; the status flag ``update_lost`` is set
 ``ring_capture``                            the status word is loaded into the ring register and
                                             ``update_lost`` is cleared
@@ -204,21 +211,27 @@ bits         field                       meaning
 ===========  ==========================  ====================================================
 [15:0]       ``dropped_tracks``          tracks dropped for any reason, saturating
 [23:16]      ``bad_events``              events with an early or one-sided ``last``, saturating
-[31:24]      ``unconfigured_events``     aligned ``last`` seen with no valid configuration
+[31:24]      ``unconfigured_events``     aligned ``last`` seen with no valid configuration,
+                                         saturating
 [32]         ``config_valid``            the core holds a valid current copy
-[33]         ``update_lost``             an update came while ``ring_busy`` was high
+[33]         ``update_lost``             an update came while ``ring_busy`` was high;
+                                         cleared by ``ring_capture`` and by the ring reset,
+                                         kept through a core reset
 [34]         ``current_copy``            which of the two core copies is current
 [207:35]     zero
 ===========  ==========================  ====================================================
 
 The counters are cleared only by the core reset. The status reaches the
-ring side by its own handshake and is at most about 12 ``ring_clk``
-cycles old when captured. That handshake is reset by the ring reset
-alone, so status words keep arriving during a core reset, with the
-counters and flags at their reset values. The ring side keeps its last
-status word through a ring reset, so a capture in the first cycle after
-a ring reset reads the core's status and not zeros. The core's reload
-request after a core reset travels in the same status word.
+ring side by its own handshake and is at most 12 ``ring_clk`` cycles old
+when captured. That handshake is reset by the ring reset alone, so
+status words keep arriving during a core reset, with the counters and
+flags at their reset values. After a ring reset, until a new word
+arrives, a capture reads the last word received before that reset, so
+a capture in the first cycle after a ring reset reads the core's status
+and not zeros. Until the first status word after power-up has arrived,
+which ``ring_busy`` falling shows, a capture reads undefined bits. The
+core's reload request after a core reset travels in the same status
+word.
 
 Transfers, copies and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +262,10 @@ core reset alone                                    both copies become invalid, 
                                                     which it can do while ``rst_n`` is still low; a
                                                     valid shadow is sent and becomes current; an
                                                     invalid one is answered as none, ``ring_busy`` falls,
-                                                    and the core keeps dropping until an update
+                                                    and the core keeps dropping until an update;
+                                                    ``ring_busy`` falls within 24 ``ring_clk`` cycles of
+                                                    the release of ``rst_n``, and aligned ``last`` flags
+                                                    before then count as unconfigured
 core reset during a transfer                        the transfer is abandoned by the core; the shadow,
                                                     which holds that update, is what the reload brings,
                                                     so the newest update is the one restored
@@ -306,7 +322,12 @@ pin. ``rst_n`` is synchronous, from the top's reset pipeline.
 port                dir  width  meaning
 ==================  ===  =====  ============================================================
 ``clk``             in   1      core clock
-``rst_n``           in   1      synchronous reset, active low
+``rst_n``           in   1      synchronous reset, active low; clears ``cand_data`` to the
+                                null word; a ``cand_valid`` pulse can still follow for an
+                                event replayed before the reset, with undefined data, which
+                                the top ignores, since its arbiter resolves only a queued
+                                event and the core reset reaches the tiles and the arbiter
+                                together
 ``tile_index``      in   4      the seed rank this tile takes, 0 to 11, tied by the top
 ``seed_valid``      in   2      lane k carries a seed this cycle
 ``seed_rank``       in   8      {rank of lane 1, rank of lane 0}, 4 bits each
@@ -354,7 +375,9 @@ low for a rank that has no seed. A tile loads the lane whose rank equals
 its ``tile_index`` into its next-seed register, valid bit included, so an
 absent seed clears it. The seed bus of event N+1 can run while the tile
 still gathers event N: the next-seed register is moved to the working
-seed register with ``replay_first``.
+seed register with ``replay_first``. The seed bus of event N+1 may run
+in any cycle after ``replay_first`` of event N and must end at least one
+cycle before ``replay_first`` of event N+1.
 
 The seed's address is {sector[2:0], index[3:0]}. A seed in sector s and
 slot index x is replayed on lane A at pair 16s + x for s < 4, and on lane
