@@ -42,6 +42,11 @@ from = ["rst_n", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it resets"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.sync_q"]
+reason = "the synchronized ring reset gates the ring's transfer request, so that the request falls as soon as the ring reset is asserted; it reaches the core only through the request's two-flop ttf_sync"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.state_q[1]", "u_config.transfer_acknowledge", "u_config.status_request", "u_config_ring.status_acknowledge"]
 reason = "request and acknowledge of the two four-phase handshakes, each through a two-flop ttf_sync"
