@@ -442,3 +442,59 @@ specification. The rows name the ECO's runs (r14, runs/r14_eco1.rst).
 One point raised was not a fault: new flops outside the crossing
 exceptions. The ring-to-core bounds are written clock to clock, so a new
 flop on either clock is covered.
+
+The ECO's scripts named in these rows are those of release 1.1 (commit
+27cfe87). Since release 1.2 the cut is part of the RTL, and E1 and E4
+are covered by the same bench runs on the RTL.
+
+Configuration handshakes (release 1.2)
+--------------------------------------
+
+Three faults of the ring-to-core handshakes of release 1.1 were found
+against the interface and the integration notes after that release.
+Each row names the bench phase that fails on 1.1's RTL and passes on the
+mended one (r15, runs/r15_handshakes.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - With the streams stopped after an aligned ``last``, the frame
+       opened after it holds the copy that is current then, with no
+       track in it, so the second update after the stop waits for a
+       ``last`` that a host holding its streams never sends.
+     - serious
+     - A frame is tagged at its first track word, or at its aligned
+       ``last`` if it has none, and holds no copy before.
+     - Bench runs ``config``, ``handover`` and ``midframe``: two updates
+       with the streams idle after the last list, each taken within the
+       handshake time.
+   * - H2
+     - Both resets together while the ring holds a request and a valid
+       flag: the core leaves its reset before the ring's first edge in
+       reset, takes the unreset request and shadow as a valid copy, and
+       sends lists from a configuration that nobody wrote.
+     - serious
+     - The ring's transfer request is gated by its synchronized reset,
+       which asserts without a clock edge.
+     - Bench run ``core_after_ring``: both resets 0.1, 0.5 and 0.9 ns
+       after a ring edge with a transfer pending; no list, every aligned
+       ``last`` counted as unconfigured, ``config_valid`` 0.
+   * - H3
+     - A core reset after the core has raised its status request clears
+       the request and reloads the word while the ring's synchronizer
+       can still show the request, so the ring can sample a word that
+       is changing.
+     - minor
+     - Both sides of the status handshake are reset by the ring reset
+       alone, and the ring stops sampling as soon as its reset is
+       asserted.
+     - An assertion in ``ttf_top`` that the word is still from the
+       request's rise to the ring's acknowledge, with twelve core resets
+       swept across the handshake in bench run ``core_reset``.

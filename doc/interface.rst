@@ -46,9 +46,8 @@ through the matching chain of every tile, in spine order. Chain 4 is on
 ``ring_clk``. In the RTL the tiles' chains are joined in spine order and
 ``scan_out`` is driven low. The flow stitches the top's own ``clk`` flops
 after ``u_tile_11`` and the ``ring_clk`` flops into chain 4, and drives
-``scan_out``. In release 1.1 chains 0 to 4 hold 13,446, 13,446, 13,445,
-13,445 and 474 flops, one more in chains 0, 1 and 4 than in 1.0 for the
-three flops of ``seed_quality_cut`` (plan, Test).
+``scan_out``. Chains 0 to 4 hold 13,446, 13,445, 13,445, 13,445 and
+474 flops (plan, Test).
 
 Track word
 ~~~~~~~~~~

@@ -386,7 +386,8 @@ brings every tile pin to about the same arrival (562 to 569 ps at SS
 with the insertion), and the taps need 0 to 10 delay buffers, 255 in all
 (r12). The registers see the clock at about 580 ps at SS. Routed, the
 facing registers are 6 to 23 ps later than their tile at SS and 6 to 16
-ps earlier at FF (r12c), which is over the 20 ps target at one tile
+ps earlier at FF (r12c), and 9 to 26 ps later and 2 to 14 ps earlier in
+release 1.2 (r15), which is over the 20 ps target at one tile
 (signoff/pending).
 
 The tile's own tree is built by the tree builder from its clk pin, with
@@ -499,14 +500,12 @@ chain climbs one half of its strip and comes back down the other, so
 that both ends are at the spine edge. The top RTL joins chain c of the
 tiles in spine order, from ``scan_in[c]`` through ``u_tile_10``, 8, 6, 4, 2,
 0 in the north row from west to east, then 1, 3, 5, 7, 9, 11 in the south
-row from east to west. The flow stitches the top's 6,116 ``clk`` flops
+row from east to west. The flow stitches the top's 6,117 ``clk`` flops
 after ``u_tile_11``, in one loop east along the north side of the spine
 and back west along the south side, dealt in turn to chains 0 to 3
-(1,529 each), and ends each chain on ``scan_out[c]``. Each of chains 0 to
-3 holds 13,445 flops (r12). Chain 4 holds the 473 ``ring_clk`` flops. In
-1.1 the ECO puts each new flop after a flop of its own register in that
-flop's chain, so chains 0 to 4 hold 13,446, 13,446, 13,445, 13,445 and
-474 flops (r14). Clock gates are ASAP7 ICG cells behind
+(1,530 and then 1,529 each), and ends each chain on ``scan_out[c]``.
+Chains 0 to 3 hold 13,446, 13,445, 13,445 and 13,445 flops, and chain 4
+the 474 ``ring_clk`` flops (r15). Clock gates are ASAP7 ICG cells behind
 ``ttf_clock_gate``, with the test enable on ``scan_mode``. ``scan_en`` and
 ``scan_mode`` are not registered at the pins, since a scan register there
 would break shift.
@@ -538,6 +537,13 @@ commit     change and reason
            ``tile_index``. The SRAMs keep whole 64-bit words, and the tile is
            unchanged. Synthesis gives 6,601 registers and 26,268 cells
            against 6,853 and 26,901, and every bench run passes (r11).
+afa4053    Release 1.1's ``seed_quality_cut`` (ring bit 207), until then an ECO
+           patch on a copy of the sources (r14), is taken into the RTL, so
+           that the next release is a new run.
+b76b9cd    Three faults of the configuration handshakes (r15): a frame is
+           tagged at its first track word or its aligned ``last``, the ring's
+           transfer request is gated by its reset, and the status handshake is
+           reset by the ring reset alone.
 =========  ====================================================================
 
 Release
@@ -555,48 +561,24 @@ plus insertion at SS, against 20 ps (Clocks above).
 Release 1.1 (ECO 1)
 -------------------
 
-Release 1.1 adds ``seed_quality_cut`` (ring bit 207, Function above and
-the interface) as an ECO on release 1.0's routed and filled top. The
-released RTL and flow are unchanged, so ``make signoff`` still rebuilds
-1.0 first. eco/seed_quality_cut.patch changes the RTL, the C model, the
-cases and the bench, and ``make eco`` applies it to a copy in
-build/eco1/source. The tile is 1.0's.
+Release 1.1 added ``seed_quality_cut`` (ring bit 207, Function above and
+the interface) as an ECO on release 1.0's routed and filled top: three
+flops, a select and two gates on filler beside their loads, with only
+the 23 changed nets routed again, signed off under the same locked
+limits with a [frozen] table against 1.0 (runs/r14_eco1.rst). Its patch
+and ECO scripts stay at commit 27cfe87. The cut is now part of the RTL
+(RTL freeze above).
 
-The RTL change is three flops, a select and two gates. The shadow and
-both core copies grow to 208 bits on their existing clock gates, the
-event's tag selects the copy's bit as it selects ``seed_pt_min``, and
-the term (cut off, or bit 53 of the registered track word) joins each
-stream's acceptance term ahead of the pT comparator. The layout change,
-by eco/place.tcl, eco/route.py and eco/route_check.tcl:
+Release 1.2
+-----------
 
-- Each new flop sits beside the flop of its own register that is
-  nearest to the logic it joins, on that flop's clock leaf and scan
-  enable, and follows it in its scan chain. Registers are spread over
-  regions on clones of their gates, so the shadow bit sits by the ring's
-  bit 207 and the copy bits by the field selects in the west strip.
-- The flops give inverted outputs, so two inverters keep the polarity
-  that synthesis gives, and the select is an AO22 on the inverted frame
-  tag that the field selects already use.
-- Every new cell goes on the nearest filler next to its pins where none
-  of 1.0's wiring on M1, V1 or M2 lies over it or within 40 nm of its
-  sides (eco/held_shapes.py reads that wiring in a window round the
-  configuration corner of the west strip). Only the filler under it is
-  removed, no placed cell moves, and the final stage fills again.
-- Only the 23 changed nets are routed. A scratch session holds every
-  other net as fixed wiring and routes them; their wires go into the
-  database, and the router's rule checker, run over the new wires'
-  extent on the candidate and on 1.0's database alike, must find no
-  marker that 1.0 does not have. The scratch router checks no corner
-  spacing against fixed wiring, so each new marker between a changed
-  net and a held one becomes a keep-out for the changed nets in the
-  next attempt; no held wire is routed again. Earlier ways failed
-  (r14): the router on the routed database stops on untouched tile pins
-  (DRT-1231), and routing the held nets named in violations again only
-  moved the corner spacings.
-
-The ECO's targets were set from 1.0's slack before it was run: eight
-functional cells with two hold buffers in reserve, no cell moved, and
-the 23 changed nets routed again with room for those that the router
-reports (40). Its own sign-off configuration (signoff/ttf_top_eco1.toml)
-takes the locked limits of ``ttf_top`` and a [frozen] table against
-1.0's database. runs/r14_eco1.rst has the figures.
+Release 1.2 mends three faults of the configuration handshakes (RTL
+freeze above, and Configuration): a frame takes a copy only from its
+first track word, the ring's transfer request falls with the ring reset
+before any clock edge, and the status handshake is reset by the ring
+reset alone. The top was built again by a new run (r15,
+runs/r15_handshakes.rst) from an empty build folder, with the tile as in
+r13. The top passes its whole ``signoff`` run with setup +5.2 ps at SS
+and hold +4.6 ps at FF, and the own scripts pass. The registers that
+face ``u_tile_10`` are now 25.9 ps after its clock pin plus insertion at
+SS, against 20 ps (Clocks above).

@@ -46,5 +46,9 @@ r14  ttf_top   ECO 1, r14e, 7 rule misses                                       
 r14  ttf_top   ECO 1, r14f, whole route      0 (+1.6)   0         +5.3              0    115,488 um^2 die    r14_eco1.rst
 r14  ttf_top   ECO 1, r14g, DRT-1231 x3                                             212  115,488 um^2 die    r14_eco1.rst
 r14  ttf_top   ECO 1, r14h, 23 nets          0 (+2.4)   0         +4.8              0    115,488 um^2 die    r14_eco1.rst
+r15  ttf_tile  routed, empty build folder    0 (+20.8)  0         +10.8   0         0    6,966.4 um^2 die    r15_handshakes.rst
+r15  ttf_top   global route                  0 (+2.6)   0         +13.8   0                                  r15_handshakes.rst
+r15  ttf_top   routed, before ECO            -3.2       -4.6      +3.8    0         0                        r15_handshakes.rst
+r15  ttf_top   release 1.2, ECO stage        0 (+5.2)   0         +4.6    0         0    115,488 um^2 die    r15_handshakes.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
 
