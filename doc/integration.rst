@@ -10,15 +10,16 @@ on its north edge. Inside are twelve copies of the seed tile
 (``ttf_tile``), eight 128 x 64 SRAMs and the top logic, on a 941 ps core
 clock and an asynchronous 10 ns ring clock.
 
-Figures come from the release run r13, which rebuilt both levels from a
-clean checkout with the same layouts as r12 (tile) and r12c (top).
+Figures of the top come from run r15, which built release 1.2 from an
+empty build folder. The tile is release 1.0's, and r15 rebuilt it with
+the same layout as the release run r13, from which its figures come.
 Coordinates are in um from the lower-left corner of the block at R0. Function, ports and registers are specified in the plan
 (doc/plan.rst) and the interface (doc/interface.rst).
 
 Outline
 -------
 
-Measured on the r13 database, the die is 480.60 x 240.30 um (115,488
+Measured on the r15 database, the die is 480.60 x 240.30 um (115,488
 um^2, 2:1, 890 rows of 0.27 um) and the core is inset by 1.08 um on each
 side. The tiles lie in two rows of six along a horizontal spine whose
 axis is at y = 120.15. The north row is at R0 and the south row at MX,
@@ -47,7 +48,7 @@ M4 at the west and east edges and on M5 at the north and south edges.
 They sit on alternate tracks of the platform's 0.048 um M4 and M5 grid
 (offset 0.012 um), at a pitch of 0.096 um, so the block is placed on a
 multiple of 0.048 um to keep them on the chip's tracks. Measured on the
-r13 database:
+r15 database:
 
 =====  =====  ===================  ==============================================
 side   layer  span                 pins
@@ -68,7 +69,7 @@ south  M5     x 0.73               ``scan_in[4]``
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 (448 um of M7 in r13) and the tiles
+The top routes signals on M2 to M7 (736 um of M7 in r15) and the tiles
 on M2 to M6. M8 and M9 carry only the supply, as straps over the whole
 die. The hand-off LEF obstructs M1 to M8 over the whole outline, so the
 chip routes no signal across the block, and gives the M9 straps as the
@@ -83,7 +84,7 @@ Supplies
 --------
 
 The block has one supply domain, VDD and VSS, on the grid of the plan,
-Power grid. Measured on the r13 database, its two upper layers are:
+Power grid. Measured on the r15 database, its two upper layers are:
 
 =====  ==========  =====  ===========  =================  =================  ============
 layer  direction   width  pitch        first VDD centre   first VSS centre   straps
@@ -120,9 +121,9 @@ Current and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off computes the static drop at the typical corner, 0.70 V, from
-the power of the bench's ``workload`` run (15,975 ns at 941 ps). We take
-the current of each rail as that power over the supply voltage, 168.0 mW
-/ 0.70 V = 240 mA (r13), or 4.8 mA a bump on average:
+the power of the bench's ``workload`` run (16,055 ns at 941 ps). We take
+the current of each rail as that power over the supply voltage, 167.9 mW
+/ 0.70 V = 240 mA (r15), or 4.8 mA a bump on average:
 
 ==========================  ==========  =======
 part                        power       current
@@ -130,7 +131,7 @@ part                        power       current
 twelve tiles, 7.84 mW each  94.1 mW     134 mA
 eight SRAMs, 7.05 mW each   56.4 mW     81 mA
 top cells                   17.5 mW     25 mA
-block                       168.0 mW    240 mA
+block                       167.9 mW    240 mA
 ==========================  ==========  =======
 
 This is an average at TT without glitch power, since the activity comes
@@ -143,15 +144,15 @@ top. The top's figure ends at the tiles' M7 pins, and the tile's run
 gives the drop inside it. The sum of the two is pessimistic, since the
 tile's worst cell and the top's worst tile pin need not coincide.
 
-=========  ======  =====================================  =====================================
-level      limit   VDD                                    VSS
-=========  ======  =====================================  =====================================
-tile       0.5%    0.34% (2.41 mV)                        0.36% (2.52 mV)
-top        1.5%    1.42% (9.94 mV), north-west SRAM       1.11% (7.80 mV), south SRAM clock tap
-sum        2.0%    1.77%                                  1.47%
-=========  ======  =====================================  =====================================
+==========  ======  =====================================  =====================================
+level       limit   VDD                                    VSS
+==========  ======  =====================================  =====================================
+tile (r13)  0.5%    0.34% (2.41 mV)                        0.36% (2.52 mV)
+top (r15)   1.5%    1.42% (9.94 mV), north-west SRAM       1.13% (7.91 mV), south SRAM clock tap
+sum         2.0%    1.77%                                  1.49%
+==========  ======  =====================================  =====================================
 
-Tile pins drop at most 0.43% in the top (r13). The chip's drop up to
+Tile pins drop at most 0.43% in the top (r15). The chip's drop up to
 the feed points adds to these figures and is not in the block's budget.
 
 Clocks and resets
@@ -167,18 +168,18 @@ needs no relation between the clocks.
 
 The block builds its own trees (the plan, Clocks). Sign-off gives their
 insertion delay as the mean arrival over the top's registers, midway
-between early and late, with a BUFx2 driving the clock pin (r13):
+between early and late, with a BUFx2 driving the clock pin (r15):
 
 =========  ========  ========  ========  ===========================================
 clock      SS (ps)   TT (ps)   FF (ps)   port registers from the mean, SS / TT / FF
 =========  ========  ========  ========  ===========================================
-clk        549.4     422.4     350.3     within 16.2 / 11.9 / 10.1 ps (181 registers)
-ring_clk   323.3     242.7     198.4     within 29.1 / 24.7 / 22.2 ps (8 registers)
+clk        545.8     418.3     346.2     within 19.2 / 14.4 / 11.8 ps (182 registers)
+ring_clk   357.8     264.5     214.7     within 27.6 / 21.4 / 20.4 ps (8 registers)
 =========  ========  ========  ========  ===========================================
 
 The registers inside the tiles see ``clk`` at the tile pin plus the
-tile's insertion, 570.0 to 582.7 ps at SS and 332.0 to 343.2 ps at FF
-(r13). These come from the flow's report on the routed top, which takes
+tile's insertion, 568.1 to 580.7 ps at SS and 332.0 to 341.2 ps at FF
+(r15). These come from the flow's report on the routed top, which takes
 late arrivals at SS and early ones at FF with the 5% derates. On that
 basis r11 gave about 580 ps at SS for the top's registers. The Liberty
 views leave out the BUFx2 driver, and the arrivals in their reports are
@@ -205,7 +206,7 @@ so each clock must run while its reset is held. The bench holds
 ``rst_n`` low for 4 to 6 ``clk`` cycles and ``ring_rst_n`` for 2 to 3
 ``ring_clk`` cycles. The pins need no timing relation to the clocks.
 Sign-off bounds each pin to its synchronizer at 941 ps without a hold
-check, with +346.8 ps of recovery slack at SS (r13). ``scan_mode`` high
+check, with +346.7 ps of recovery slack at SS (r15). ``scan_mode`` high
 holds both synchronized resets inactive.
 
 The interface (Transfers, copies and resets) specifies each reset alone,
@@ -239,9 +240,12 @@ acknowledge is seen low and a status word has arrived from the core. A
 transfer that the core asks for after a core reset counts as pending,
 and ``ring_busy`` can then rise without an update from the master. The
 status words keep flowing during a core reset, so the reload's
-``ring_busy`` rises within a few status words of the assertion of
-``rst_n``, often while ``rst_n`` is still low, and falls once the core
-has left its reset and taken the shadow.
+``ring_busy`` can rise while ``rst_n`` is still low. It falls within 24
+``ring_clk`` cycles of the release of ``rst_n``. A core reset that cuts
+a transfer can let ``ring_busy`` fall when that transfer ends and rise
+again for the reload up to 13 ``ring_clk`` cycles later. A master that
+needs the reload done waits 24 ``ring_clk`` cycles after the release
+and then for ``ring_busy`` low.
 
 The ring inputs are registered at their pins. ``ring_busy`` rises on the
 edge that samples an accepted ``ring_update``, so the master never sees
@@ -270,8 +274,10 @@ and the 941 ps bound without hold of Resets above.
 Each delay counts from the mean clock arrival at the block's registers,
 not from the clock pin. The SDC takes its clock with ``at_mean_arrival``
 (see ``signoff help timing``), which adds a reference pin on the
-register nearest the mean at every corner (``u_collect/tau_data[22]``
-for ``clk`` and ``u_config_ring/ring_q[29]`` for ``ring_clk`` in r13).
+register nearest the mean at every corner (in r15
+``u_collect/word_behind[304]``, ``u_collect/word_behind[50]`` and
+``u_core_reset_sync/sync_q`` for ``clk`` at SS, TT and FF, and
+``u_config_ring/transfer_data[143]`` for ``ring_clk`` at all three).
 The chip is expected to balance its clock to the block's latency, so the
 latency itself costs the ports nothing.
 
@@ -292,18 +298,18 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a
 5 fF load, with 28 ps setup and 8 ps hold uncertainty and 5% early and
 late derates. The views leave out the driver (Views below), and the chip
 applies its real drivers and loads. The measured port slacks in ``func``
-are (r13, ps):
+are (r15, ps):
 
 ================  =========  ========  ========
 ports             setup, SS  hold, SS  hold, FF
 ================  =========  ========  ========
-track inputs      +164.0     +82.9     +21.4
-tau outputs       +29.9      +86.0     +39.3
-ring inputs       +5,735     +37.5     +20.7
-ring outputs      +5,764     +166.2    +76.2
+track inputs      +152.3     +85.0     +23.6
+tau outputs       +68.6      +92.2     +45.9
+ring inputs       +5,731     +43.9     +28.1
+ring outputs      +5,762     +168.8    +79.0
 ================  =========  ========  ========
 
-The tau outputs are the tight side, with ``tau_last`` 29.9 ps inside its
+The tau outputs are the tight side, with ``tau_last`` 68.6 ps inside its
 budget at SS.
 
 Scan
@@ -311,18 +317,15 @@ Scan
 
 All flops but the synchronizers are scan flops, and no chain mixes the
 two clocks. The chains are stitched by the flow, and their lengths come
-from the plan, Test, and the shift simulation of the routed top (r13):
+from the plan, Test, and the shift simulation of the routed top (r15):
 
 =======  ============  ========================================  ================================
 chain    shift clock   flops                                     ports
 =======  ============  ========================================  ================================
-0 to 3   ``clk``       13,445 each (12 tiles x 993, top 1,529)   ``scan_in[c]``, ``scan_out[c]``
-4        ``ring_clk``  473                                       ``scan_in[4]``, ``scan_out[4]``
+0 to 3   ``clk``       13,446, then 13,445 each (12 tiles x      ``scan_in[c]``, ``scan_out[c]``
+                       993, top 1,530 and 1,529)
+4        ``ring_clk``  474                                       ``scan_in[4]``, ``scan_out[4]``
 =======  ============  ========================================  ================================
-
-In release 1.1 the three flops of ECO 1 lengthen chains 0, 1 and 4 by
-one flop each: 13,446, 13,446, 13,445, 13,445 and 474 (r14). A full
-load of chains 0 to 3 then takes 13,446 shift cycles.
 
 Chain c runs from ``scan_in[c]`` through chain c of ``u_tile_10``, 8, 6,
 4, 2, 0 and then 1, 3, 5, 7, 9, 11, and then through the top's ``clk``
@@ -338,9 +341,9 @@ low, which the constraints set by case analysis.
 Shift runs at 100 MHz. The ``shift`` constraints set both clocks to 10
 ns, ``scan_en`` and ``scan_mode`` to 1, and 4 ns each way on all ports,
 on ``ring_clk`` for ``scan_in[4]`` and ``scan_out[4]`` and on ``clk``
-for the rest. A full load of chains 0 to 3 takes 13,445 shift cycles
-(134.5 us). Shift met at SS, TT and FF in r13, the worst setup being
-the reset pins' 941 ps bound (+346.8 ps) and the worst hold +4.8 ps at
+for the rest. A full load of chains 0 to 3 takes 13,446 shift cycles
+(134.5 us). Shift met at SS, TT and FF in r15, the worst setup being
+the reset pins' 941 ps bound (+346.7 ps) and the worst hold +4.6 ps at
 FF. There is no capture mode in the constraints, so capture with
 ``scan_mode`` high and ``scan_en`` low is not timed at speed.
 
@@ -391,15 +394,6 @@ the sign-off verdict of each level.
 - The platform has no SRAM layout, so the GDS holds an empty
   ``fakeregfile_128x64`` cell at each of the eight places.
 
-Release 1.1's views come from ``make eco-handoff`` into
-build/handoff_eco1/: the top's from the ECO's database and its whole
-sign-off run, the tile's the same as 1.0's, and model/ from the patched
-C model, built and checked against the patched cases. The outline,
-pins, pin order, supplies and clock tree of 1.0 are kept (the ECO's
-frozen check), and every wire but those of the 23 changed nets is 1.0's
-(r14h), so the LEF and the integration figures above hold for 1.1. A
-host that writes bit 207 as 0 sees 1.0's behaviour.
-
 Estimates
 ~~~~~~~~~
 
@@ -410,24 +404,24 @@ or end at registers and touch no SRAM.
 
 Sign-off takes each SRAM at 7.05 mW, the 5.85 mW of its Liberty at this
 workload plus the limits' 1.2 mW. That is more than the 1.2 mW that the
-requirements give, so the block's power (168.0 mW), the current per rail
+requirements give, so the block's power (167.9 mW), the current per rail
 and both of the top's IR figures are pessimistic estimates.
 
 Open
 ----
 
 The block is signed off at both levels (``SIGNOFF PASS`` for the tile
-and the top in r13). These remain:
+and the top in r15). These remain:
 
-- The registers that face ``u_tile_10`` see ``clk`` 22.5 ps after its
-  clock pin plus insertion at SS, against a target of 20 ps, after three
-  attempts (signoff/pending). Flat timing across every tile pin passes
-  at SS and FF, and the block's ports do not depend on it.
+- The registers that face ``u_tile_10`` see ``clk`` 25.9 ps after its
+  clock pin plus insertion at SS in r15, against a target of 20 ps,
+  after three attempts (signoff/pending). Flat timing across every tile
+  pin passes at SS and FF, and the block's ports do not depend on it.
 - The SRAM power in the IR check is above the requirements' figure, so
   the SRAM drop is pessimistic (Estimates above).
-- The ECO stage routes all signal wires again (22 minutes in r13), since
+- The ECO stage routes all signal wires again (21 minutes in r15), since
   the router fails on an incremental route of the routed top (r10d).
 - Procedures are repeated between flow scripts and between two benches,
   and the bench is at sign-off's limit of twelve runs.
-- The views were written by ``make handoff`` in r13, and no chip-level
-  run has read them.
+- The views were written by ``make handoff`` in r15 (30 views, every
+  one in build/handoff/MANIFEST), and no chip-level run has read them.

@@ -138,6 +138,15 @@ Sign-off
   SIGNOFF PASS ttf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The tile's whole run (``-j 4``): SIGNOFF PASS ttf_tile, 28 passed.
+``signoff run --release`` at each level, each with its own ``--out``
+under build/signoff_release/ (23:30 to 00:14 UTC, top at ``-j 8``, tile
+at ``-j 4``)::
+
+  SIGNOFF PASS ttf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ttf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Both reports carry "release": true, and ``record`` passes (18 of 18 and
+17 of 17) against runs/signoff.csv as the whole run wrote it.
 
 ======================  ============================  ============================
 figure                  r13 (release 1.0)             r15 (release 1.2)
@@ -175,3 +184,31 @@ The tile pins against their facing registers (flow report, mean minus
 pin plus insertion) are 8.5 to 25.9 ps later at SS, u_tile_10 over the
 20 ps target, and 2.0 to 13.7 ps earlier at FF. In r13 they were 6.1 to
 22.5 ps and 6.3 to 15.5 ps. The pending row carries the new figures.
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote the 30 views into
+build/handoff/ (PASS handoff: 30 views), with MANIFEST naming both whole
+runs' verdicts (PASS) and the checksums of the databases they judged.
+The MANIFEST's commit reads 47c0973-dirty, since the documents of this
+record were still being written in the checkout.
+
+Checks of the scripts and CI
+----------------------------
+
+``make check-faults-scripts`` on r15: all 15 bad inputs fail with their
+own messages (scan enable tied, listing reset, tight period, renamed
+tile, unannotated port, partial tile port, utilization, moved tile,
+SLVT, moved slice, IR over the limit, IR of another report, stored tag
+inverted, early list closing, early enumerate start).
+
+CI (``bash .ci/run``) in a fresh clone of 47c0973 with an empty build
+folder and an empty HOME, at 4 threads: 12 passed, 0 failed, in 17
+minutes beside the release runs. ECO 1's three CI steps went with
+eco/.
+
+What was not run: a second build from a fresh clone (the build folder
+was empty at the start of this run, so every stage ran from the
+committed files, but in the working checkout); no chip-level tool has
+read the views.
