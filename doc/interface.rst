@@ -239,10 +239,11 @@ The core holds two configuration copies. A frame is tagged with the copy
 that is current in its first cycle with a track word (``valid`` high on
 either stream), or in the cycle of its aligned ``last`` if it has no
 track word, and the sorter, the tiles and the arbiter all use the tagged
-copy. A frame holds no copy before it is tagged, so idle streams never
-hold up an update. A transfer from the ring is written into the copy
-that is not current, once no event in flight is tagged with it; the
-written copy then becomes current, and the core acknowledges.
+copy. A frame holds no copy before it is tagged, so streams that stop
+after an aligned ``last`` never hold up an update. A transfer from the
+ring is written into the copy that is not current, once no event in
+flight is tagged with it; the written copy then becomes current, and the
+core acknowledges.
 
 ==================================================  ====================================================
 case                                                outcome
@@ -279,7 +280,9 @@ the core reset ``tau_valid`` is low and tracks are ignored, and during
 the ring reset the ring ignores its controls and ``ring_busy`` is high.
 The ring's transfer request falls, and the ring stops taking status
 words, as soon as ``ring_rst_n`` is asserted, before any ``ring_clk``
-edge, so the core never takes a request from before a ring reset.
+edge. The core's synchronizer still shows the request for two ``clk``
+cycles, in which the core can take a pending transfer whole. It never
+takes one after them.
 The first cycle after either reset ends is an ordinary cycle.
 
 Event buffer
