@@ -740,16 +740,20 @@ module ttf_top (
   );
 
   // ASSERTION
-  // The status word is held from the rise of the core's status request until the ring's acknowledge rises, unless
-  // the ring reset ends the handshake first: the ring samples it in that window. The two registers serve the
-  // assertion alone, and synthesis removes them with it.
+  // The ring samples the status word only while its synchronized reset is high, from the rise of the core's status
+  // request until the ring's acknowledge rises; the word is held in that window. The window opens only with the
+  // ring out of reset, so an acknowledge left from before a ring reset, which falls at the ring's first edge in
+  // reset, cannot open it. The two registers serve the assertion alone, and synthesis removes them with it.
+  logic        status_window;
   logic        status_exposed_q;
   logic [34:0] status_held_q;
 
+  assign status_window = ring_reset_n & status_reset_n & !status_acknowledge;
+
   always_ff @(posedge clk) begin
-    status_exposed_q <= status_reset_n & !status_acknowledge & (status_exposed_q | status_request);
+    status_exposed_q <= status_window & (status_exposed_q | status_request);
     status_held_q    <= status_word;
-    if (status_reset_n & !status_acknowledge & status_exposed_q) begin
+    if (status_window & status_exposed_q) begin
       assert (status_word == status_held_q)
         else $error("status word changed while the ring may sample it");
     end

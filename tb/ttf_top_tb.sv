@@ -28,6 +28,11 @@ module ttf_top_tb;
   localparam real BOTH_RESETS_FIRST_NS = 0.1;
   localparam real BOTH_RESETS_STEP_NS = 0.4;
   localparam int BOTH_RESETS_CORE_EDGES = 5;      // falling clk edges, so rst_n is low for 4 to 5 cycles
+  localparam int SHORT_RESET_STEPS = 12;
+  localparam real SHORT_RESET_WIDTH_NS = 1.6;
+  localparam real SHORT_RELEASE_FIRST_NS = 3.8;   // before the next rising edge of ring_clk
+  localparam real SHORT_RELEASE_STEP_NS = 0.16;
+  localparam int WRONG_STREAM_SPACING = 2;        // core cycles from one wrong-stream track to the next
   localparam int SATURATION_CYCLES = 32768 + SECTOR_DEPTH;   // two tracks a cycle
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS = 3.3;            // keeps ring edges off the core clock grid
@@ -44,6 +49,7 @@ module ttf_top_tb;
   localparam logic [63:0] LONE_TRACK_A = {37'b0, 12'h010, 15'd400};   // sector 0
   localparam logic [63:0] LONE_TRACK_B = {37'b0, 12'h810, 15'd400};   // sector 4
   localparam logic [131:0] LONE_TRACKS = {4'b0101, LONE_TRACK_B, LONE_TRACK_A};
+  localparam logic [131:0] WRONG_STREAM_TRACK = {4'b0001, 64'b0, LONE_TRACK_B};   // sector 4 on stream A
 
   typedef enum int {LIST_MUST, LIST_MAY, LIST_NONE} expectation_t;
   typedef enum int {OPEN, LISTED, LOST} resolution_t;
@@ -284,12 +290,15 @@ module ttf_top_tb;
   int open_total = 0;
   int open_stored = 0;
   int open_sector [8] = '{default: 0};
+  int open_dropped [$];                           // drive cycles of the open frame's tracks that no frame keeps
 
   function automatic void count_track(logic [2:0] sector, bit stream_b);
     open_total++;
     if ((stream_b ? sector >= 4 : sector < 4) && open_sector[sector] < SECTOR_DEPTH) begin
       open_sector[sector]++;
       open_stored++;
+    end else begin
+      open_dropped.push_back(cycle);
     end
   endfunction
 
@@ -406,6 +415,7 @@ module ttf_top_tb;
     open_total = 0;
     open_stored = 0;
     open_sector = '{default: 0};
+    open_dropped.delete();
     frame_count++;
   endfunction
 
@@ -476,6 +486,7 @@ module ttf_top_tb;
     open_total = 0;
     open_stored = 0;
     open_sector = '{default: 0};
+    open_dropped.delete();
     driven_as_model = 1'b0;
 
     // No list of a frame in flight may leave after the reset.
@@ -505,6 +516,7 @@ module ttf_top_tb;
   bit stream_hold = 1'b0;
   bit hold_at_boundary = 1'b0;
   bit driven_as_model = 1'b1;
+  bit wrong_stream_on = 1'b0;                     // wrong-stream tracks while the stream is held
   int stimulus_index = 0;
 
   function automatic void drive_core();
@@ -534,9 +546,11 @@ module ttf_top_tb;
       word = LONE_TRACKS;
       lone_cycles--;
     end else if (stream_on && stimulus_index < stimulus_cycles) begin
-      if (stream_hold)
+      if (stream_hold) begin
         driven_as_model = 1'b0;
-      else begin
+        if (wrong_stream_on && cycle % WRONG_STREAM_SPACING == 0)
+          word = WRONG_STREAM_TRACK;
+      end else begin
         word = stimulus_memory[stimulus_index][131:0];
         from_stimulus = 1'b1;
       end
@@ -882,6 +896,20 @@ module ttf_top_tb;
     ring_drive(1'b0, update, capture, 1'b0);
   endtask
 
+  // Called right after ring_drive. The pulse lies in the next ring cycle and ends release_ns before the edge that
+  // closes that cycle, so no edge of ring_clk falls inside it. The core's side of the status handshake leaves reset
+  // on its own clock before the ring logic has seen an edge in reset.
+  task automatic short_ring_reset(real release_ns);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS - release_ns - SHORT_RESET_WIDTH_NS);
+    ring_rst_n = 1'b0;
+    ring_assert_cycle = ring_cycle;
+    ring_reset_asserted();
+    #(SHORT_RESET_WIDTH_NS);
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+  endtask
+
   // Bit i shows on ring_data_out once the controls before shift i have passed the pin registers.
   task automatic ring_shift_word(logic [207:0] word, output logic [207:0] seen);
     for (int i = 0; i < RING_BITS + RING_INPUT_STAGES; i++) begin
@@ -1091,6 +1119,10 @@ module ttf_top_tb;
       if (frame_resolution[f] == LISTED)
         listed = 1'b1;
     end
+
+    // open frame's sure drops
+    foreach (open_dropped[n])
+      dropped_low += open_dropped[n] < cutoff ? 1 : 0;
 
     // The last lost frame in doubt before the first list ended the resynchronization.
     if (listed) begin
@@ -1508,6 +1540,47 @@ module ttf_top_tb;
     wait_decision(index, 6);
 
     // plain update
+    content = config_in_force == 1 ? 0 : 1;
+    hold_after_frame();
+    ring_load(content);
+    resume();
+    wait_frames(2);
+    ring_update_issue(content, index);
+    ring_update_settle(index);
+    wait_frames(6);
+
+    // Short ring resets while wrong-stream tracks move dropped_tracks. The status round stays in step with the edge
+    // on which ring_busy falls after a ring reset, so each pulse is placed from that edge, and six pulses in a row
+    // meet every ring cycle of the round, those with the ring's acknowledge high among them. Every capture comes as
+    // ring_busy falls. An ordinary ring reset goes first, because ring_busy last fell at the end of a transfer.
+    hold_after_frame();
+    wrong_stream_on = 1'b1;
+    ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+    ring_reset_now(2);
+    wait_ring_idle("after the ring reset");
+    for (int step = 0; step < SHORT_RESET_STEPS; step++) begin
+      int phase = step % STATUS_ROUND;
+      real release_ns = SHORT_RELEASE_FIRST_NS - step * SHORT_RELEASE_STEP_NS;
+      int busy_ring;
+
+      do
+        ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+      while ((ring_cycle + 1 - ring_busy_fell) % STATUS_ROUND != phase);
+      short_ring_reset(release_ns);
+      wait_ring_idle("after a short ring reset");
+      busy_ring = ring_busy_fell - ring_release_cycle;
+      ring_drive(1'b0, 1'b0, 1'b1, 1'b0);
+      read_status($sformatf("captured as ring_busy fell after short ring reset %0d", step), 0);
+      $display("SHORT RESET step %0d: round cycle %0d, release %.2f ns before the edge, ring_busy fell after %0d",
+               step, phase, release_ns, busy_ring);
+    end
+    if (open_dropped.size() == 0)
+      abort("no wrong-stream track was driven during the short ring resets");
+    wrong_stream_on = 1'b0;
+    resume();
+    wait_frames(2);
+
+    // update after the short resets
     content = config_in_force == 1 ? 0 : 1;
     hold_after_frame();
     ring_load(content);
