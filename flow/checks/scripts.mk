@@ -19,9 +19,10 @@ CHANNEL_LIMIT ?= 10
 SLVT_LIMIT ?= 0.32
 SLICE_TOLERANCE_ROWS ?= 2
 IR_LIMIT ?= 2.0
+TILE_PIN_LIMIT ?= 20
 
 OWN_TARGETS := check-scan-shift check-xprop check-flat-timing check-utilization check-channels check-slvt \
-  check-slice check-ir check-list-tag check-tile-store
+  check-slice check-ir check-list-tag check-tile-store check-tile-pins
 
 .PHONY: signoff-scripts check-faults-scripts $(OWN_TARGETS)
 
@@ -119,6 +120,21 @@ check-slvt:
 	done; \
 	exit $$status
 
+# TILE CLOCK PINS
+# The plan's 20 ps between each tile's clock pin plus its insertion and the mean of the top registers that face
+# it, on sign-off's parasitics, one corner a session.
+TILE_PIN_CORNERS ?= SS FF
+TILE_PIN_VIEWS ?= build/ttf_top/tile
+
+tile_pins = env CHECK_DATABASE=$(1) CHECK_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef CHECK_CORNER=$(2) \
+  CHECK_LIMIT=$(3) TILE_VIEWS=$(TILE_PIN_VIEWS) $(OWN_OPENROAD) flow/checks/tile_pins.tcl
+
+check-tile-pins:
+	@status=0; \
+	$(foreach corner,$(TILE_PIN_CORNERS), \
+	  $(OWN_CHECK) tile-pins-$(corner) -- $(call tile_pins,$(TOP_FINAL_DB),$(corner),$(TILE_PIN_LIMIT)) || status=1;) \
+	exit $$status
+
 # SLICE PLACEMENT
 check-slice:
 	$(OWN_CHECK) slice -- env CHECK_DATABASE=$(TILE_FINAL_DB) CHECK_REPORT=$(TILE_SIGNOFF)/report.json \
@@ -184,6 +200,8 @@ check-faults-scripts: $(FLAT_INPUTS)
 	$(FAULT_CHECK) "registers out of place" slice-moved -- env CHECK_DATABASE=$(FAULT_WORK)/slice_moved.odb \
 	  CHECK_REPORT=$(TILE_SIGNOFF)/report.json CHECK_TOLERANCE_ROWS=$(SLICE_TOLERANCE_ROWS) \
 	  $(OWN_OPENROAD) flow/checks/slice.tcl
+	$(FAULT_CHECK) "ps from its clock pin plus insertion (mean), at most 5.0 ps" tile-pins-limit -- \
+	  $(call tile_pins,$(TOP_FINAL_DB),SS,5)
 	$(FAULT_CHECK) "over the 2.0% limit on VDD" ir-over-limit -- python3 flow/checks/ir_drop.py \
 	  --tile tests/faults/ir_tile_report.json --top tests/faults/ir_top_over_limit.json --limit $(IR_LIMIT)
 	$(FAULT_CHECK) "is the report of ttf_top, not ttf_top-eco1" ir-other-report -- python3 flow/checks/ir_drop.py \

@@ -65,6 +65,100 @@ foreach net [signal_nets $block] {
   }
 }
 
+# TILE CLOCK PINS
+# The tree is balanced on wires estimated from the placement, in steps of whole delay buffers, and routing moves
+# the arrivals by several ps more: the facing registers of u_tile_10 came 16 ps after its pin plus insertion at SS
+# on the tree's estimate, 24 ps routed and 26 ps once every wire was routed again (r15). Each tile's clock driver
+# is therefore chosen here on the extracted wires: another size or Vt, or a delay buffer in front of a BUFx24,
+# whichever centres the tile's facing registers on its pin plus insertion at both corners. The driver keeps its
+# input pin, so the long net that feeds it keeps its extracted parasitics while the candidates are timed.
+source flow/top/clock_procs.tcl
+source flow/top/facing.tcl
+set insertion_slow [tile_insertion SS]
+set insertion_fast [tile_insertion FF]
+set drive_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L}
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set candidates {}
+foreach flavour {L SL R} {
+  foreach master_name $drive_masters {
+    lappend candidates [list [regsub {_L$} $master_name _$flavour] ""]
+  }
+}
+foreach flavour {L SL R} {
+  foreach master_name $delay_masters {
+    lappend candidates [list [regsub {_L$} $master_name _$flavour] BUFx24_ASAP7_75t_L]
+  }
+}
+
+proc drive_tile {driver tile_iterm first second} {
+  global block
+  set stage [$block findInst [$driver getName]_stage]
+  if {$stage ne "NULL"} {
+    set stage_net [$tile_iterm getNet]
+    $tile_iterm disconnect
+    $tile_iterm connect [output_of $driver]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+  }
+  $driver swapMaster [[ord::get_db] findMaster $first]
+  if {$second ne ""} {
+    lassign [$driver getLocation] x y
+    set stage [add_buffer [$driver getName]_stage $second [output_of $driver] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $tile_iterm disconnect
+    $tile_iterm connect [output_of $stage]
+  }
+}
+
+proc pin_error {tile_name pins} {
+  global insertion_slow insertion_fast
+  list [expr {[mean_arrival $pins max] - [arrival $tile_name/clk max] - $insertion_slow}] \
+    [expr {[mean_arrival $pins min] - [arrival $tile_name/clk min] - $insertion_fast}]
+}
+
+# Tiles are taken in name order, each timed with the drivers already chosen, since a smaller driver lightens the
+# net that also feeds the register taps of its column.
+set facing [facing_clock_pins $block]
+set routed {}
+dict for {tile pins} $facing {
+  dict set routed $tile [pin_error $tile $pins]
+}
+set chosen {}
+dict for {tile pins} $facing {
+  set driver [$block findInst clock_tile_$tile]
+  set tile_iterm [[$block findInst $tile] findITerm clk]
+  set kept [list [master_of $driver] ""]
+  set best $kept
+  set best_error [tcl::mathfunc::max {*}[lmap error [pin_error $tile $pins] {expr {abs($error)}}]]
+  set kept_error $best_error
+  foreach candidate $candidates {
+    drive_tile $driver $tile_iterm {*}$candidate
+    set error [tcl::mathfunc::max {*}[lmap error [pin_error $tile $pins] {expr {abs($error)}}]]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+
+  # A change is made only for a gain of a picosecond or more.
+  if {$best_error > $kept_error - 1.0} {
+    set best $kept
+  }
+  drive_tile $driver $tile_iterm {*}$best
+  dict set chosen $tile $best
+}
+
+set pin_table "tile clock pins: facing registers minus pin plus insertion (ps), extracted wires\n"
+append pin_table [format "%-10s %8s %8s   %-22s %-20s %8s %8s\n" tile "SS" "FF" "first stage" "second stage" \
+  "SS" "FF"]
+dict for {tile pins} $facing {
+  lassign [dict get $chosen $tile] first second
+  append pin_table [format "%-10s %8.1f %8.1f   %-22s %-20s %8.1f %8.1f\n" $tile {*}[dict get $routed $tile] $first \
+    [expr {$second eq "" ? "-" : $second}] {*}[pin_error $tile $pins]]
+}
+puts $pin_table
+
 # REPAIR
 # Extracted wires left slew misses on long high-fanout nets that the global-route estimate did not show,
 # so the electrical repair runs first.
@@ -137,7 +231,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco.spef
 read_spef -corner slow $build/8_eco.spef
 read_spef -corner fast $build/8_eco.spef
-set text "$before\n$repaired\n"
+set text "$before\n$pin_table\n$repaired\n"
 append text "after ECO, extracted\n[slack_summary {slow fast}]\n"
 append text "$summary\n"
 write_report 8_eco.rpt $text

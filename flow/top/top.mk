@@ -111,7 +111,7 @@ TOP_ROUTED := $(TOP_BUILD)/$(TOP_ROUTED_STAGE)
 top-eco: top-route
 	$(TOP_STAGE) $(TOP_BUILD)/stamps/eco.stamp -o $(TOP_BUILD)/8_eco.odb -o $(TOP_BUILD)/8_eco.rpt \
 	  -o $(TOP_BUILD)/reports/8_eco_drc.rpt \
-	  $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
+	  $(TOP_BUILD)/8_route.odb flow/top/eco.tcl flow/top/corners.tcl flow/top/clock_procs.tcl flow/top/facing.tcl $(TOP_COMMON) $(TOP_CORNER_VIEWS) -- \
 	  env $(TOP_LAYERS) TOP_DETAILED_ITERATIONS=$(TOP_DETAILED_ITERATIONS) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  TOP_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/eco.log flow/top/eco.tcl
