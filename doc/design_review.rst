@@ -88,10 +88,12 @@ Findings
      - serious
      - The top's own trunk to the tile clock pins, with the spine registers
        on taps delayed by each tile's measured insertion.
-     - Tile pins against their facing registers on the routed top (r13:
-       6.1 to 22.5 ps at SS, ``u_tile_10`` over 20 ps, open after three
-       attempts, signoff/pending); flat timing across the hierarchy at SS
-       and FF (r13: setup +2.4 ps at SS, hold +4.8 ps at FF, met).
+     - Own check ``check-tile-pins``, tile pins against their facing
+       registers on the routed top (r16: 6.8 to 11.2 ps after them at SS
+       and 8.0 to 12.7 ps before them at FF, met, with the tile clock
+       drivers chosen in the ECO stage; r13 had 22.5 ps at SS); flat
+       timing across the hierarchy at SS and FF (r16: setup +7.0 ps at
+       SS, hold +7.1 ps at FF, met).
    * - 9
      - One feed point per 50 um bump gives 1.7 to 2.0% drop, over the top's
        1.5% share.
@@ -498,3 +500,43 @@ mended one (r15, runs/r15_handshakes.rst).
      - An assertion in ``ttf_top`` that the word is still from the
        request's rise to the ring's acknowledge, with twelve core resets
        swept across the handshake in bench run ``core_reset``.
+
+Status assertion and tile clock pins (release 1.3)
+--------------------------------------------------
+
+Two faults of release 1.2 were found against the plan and the
+integration notes after that release. Each row names the test that
+fails on release 1.2 and passes on release 1.3 (r16,
+runs/r16_tile_pins.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - A ``ring_rst_n`` pulse with no ``ring_clk`` edge inside it, while
+       the ring's acknowledge is high: the core leaves its reset, sees
+       the acknowledge from before the pulse, drops its request and
+       loads a new word, and the status-word assertion fails although
+       the ring, still in reset, cannot sample.
+     - minor
+     - The assertion's window opens and stays open only while the
+       ring's synchronized reset is high. The handshake is unchanged.
+     - Bench run ``ring_reset``: twelve pulses of 1.6 ns released 3.8
+       to 2.0 ns before a ``ring_clk`` edge over the status round, with
+       the counters moving; fails on release 1.2's RTL at the fourth.
+   * - J2
+     - The facing registers of ``u_tile_10`` are 25.9 ps after its
+       clock pin plus insertion at SS, over the plan's 20 ps, since
+       routing moved the upper levels of the clock tree and the tree
+       is balanced on estimated wires.
+     - minor
+     - The ECO stage chooses each tile's clock driver on the extracted
+       wires, to centre its facing registers at SS and FF.
+     - Own check ``check-tile-pins`` at SS and FF on sign-off's
+       parasitics; fails on release 1.2's database at SS (26.0 ps).

@@ -10,16 +10,18 @@ on its north edge. Inside are twelve copies of the seed tile
 (``ttf_tile``), eight 128 x 64 SRAMs and the top logic, on a 941 ps core
 clock and an asynchronous 10 ns ring clock.
 
-Figures of the top come from run r15, which built release 1.2 from an
-empty build folder. The tile is release 1.0's, and r15 rebuilt it with
-the same layout as the release run r13, from which its figures come.
+Figures of the top come from run r16 (release 1.3). Its stages up to
+routing are those of r15, which built release 1.2 from an empty build
+folder, and its ECO stage ran again. The tile is release 1.0's, and r15
+rebuilt it with the same layout as the release run r13, from which its
+figures come.
 Coordinates are in um from the lower-left corner of the block at R0. Function, ports and registers are specified in the plan
 (doc/plan.rst) and the interface (doc/interface.rst).
 
 Outline
 -------
 
-Measured on the r15 database, the die is 480.60 x 240.30 um (115,488
+Measured on the r16 database, the die is 480.60 x 240.30 um (115,488
 um^2, 2:1, 890 rows of 0.27 um) and the core is inset by 1.08 um on each
 side. The tiles lie in two rows of six along a horizontal spine whose
 axis is at y = 120.15. The north row is at R0 and the south row at MX,
@@ -48,7 +50,7 @@ M4 at the west and east edges and on M5 at the north and south edges.
 They sit on alternate tracks of the platform's 0.048 um M4 and M5 grid
 (offset 0.012 um), at a pitch of 0.096 um, so the block is placed on a
 multiple of 0.048 um to keep them on the chip's tracks. Measured on the
-r15 database:
+r16 database:
 
 =====  =====  ===================  ==============================================
 side   layer  span                 pins
@@ -69,7 +71,7 @@ south  M5     x 0.73               ``scan_in[4]``
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 (736 um of M7 in r15) and the tiles
+The top routes signals on M2 to M7 (763 um of M7 in r16) and the tiles
 on M2 to M6. M8 and M9 carry only the supply, as straps over the whole
 die. The hand-off LEF obstructs M1 to M8 over the whole outline, so the
 chip routes no signal across the block, and gives the M9 straps as the
@@ -84,7 +86,7 @@ Supplies
 --------
 
 The block has one supply domain, VDD and VSS, on the grid of the plan,
-Power grid. Measured on the r15 database, its two upper layers are:
+Power grid. Measured on the r16 database, its two upper layers are:
 
 =====  ==========  =====  ===========  =================  =================  ============
 layer  direction   width  pitch        first VDD centre   first VSS centre   straps
@@ -122,16 +124,16 @@ Current and static drop
 
 Sign-off computes the static drop at the typical corner, 0.70 V, from
 the power of the bench's ``workload`` run (16,055 ns at 941 ps). We take
-the current of each rail as that power over the supply voltage, 167.9 mW
-/ 0.70 V = 240 mA (r15), or 4.8 mA a bump on average:
+the current of each rail as that power over the supply voltage, 167.7 mW
+/ 0.70 V = 240 mA (r16), or 4.8 mA a bump on average:
 
 ==========================  ==========  =======
 part                        power       current
 ==========================  ==========  =======
-twelve tiles, 7.84 mW each  94.1 mW     134 mA
+twelve tiles, 7.82 mW each  93.9 mW     134 mA
 eight SRAMs, 7.05 mW each   56.4 mW     81 mA
-top cells                   17.5 mW     25 mA
-block                       167.9 mW    240 mA
+top cells                   17.4 mW     25 mA
+block                       167.7 mW    240 mA
 ==========================  ==========  =======
 
 This is an average at TT without glitch power, since the activity comes
@@ -148,11 +150,11 @@ tile's worst cell and the top's worst tile pin need not coincide.
 level       limit   VDD                                    VSS
 ==========  ======  =====================================  =====================================
 tile (r13)  0.5%    0.34% (2.41 mV)                        0.36% (2.52 mV)
-top (r15)   1.5%    1.42% (9.94 mV), north-west SRAM       1.13% (7.91 mV), south SRAM clock tap
+top (r16)   1.5%    1.42% (9.94 mV), north-west SRAM       1.13% (7.92 mV), south SRAM clock tap
 sum         2.0%    1.77%                                  1.49%
 ==========  ======  =====================================  =====================================
 
-Tile pins drop at most 0.43% in the top (r15). The chip's drop up to
+Tile pins drop at most 0.43% in the top (r16). The chip's drop up to
 the feed points adds to these figures and is not in the block's budget.
 
 Clocks and resets
@@ -168,18 +170,18 @@ needs no relation between the clocks.
 
 The block builds its own trees (the plan, Clocks). Sign-off gives their
 insertion delay as the mean arrival over the top's registers, midway
-between early and late, with a BUFx2 driving the clock pin (r15):
+between early and late, with a BUFx2 driving the clock pin (r16):
 
 =========  ========  ========  ========  ===========================================
 clock      SS (ps)   TT (ps)   FF (ps)   port registers from the mean, SS / TT / FF
 =========  ========  ========  ========  ===========================================
-clk        545.8     418.3     346.2     within 19.2 / 14.4 / 11.8 ps (182 registers)
-ring_clk   357.8     264.5     214.7     within 27.6 / 21.4 / 20.4 ps (8 registers)
+clk        546.2     419.0     346.8     within 18.9 / 13.8 / 11.1 ps (182 registers)
+ring_clk   359.6     266.0     216.1     within 28.0 / 22.6 / 21.6 ps (8 registers)
 =========  ========  ========  ========  ===========================================
 
 The registers inside the tiles see ``clk`` at the tile pin plus the
-tile's insertion, 568.1 to 580.7 ps at SS and 332.0 to 341.2 ps at FF
-(r15). These come from the flow's report on the routed top, which takes
+tile's insertion, 571.3 to 587.8 ps at SS and 332.6 to 344.2 ps at FF
+(r16). These come from the flow's report on the routed top, which takes
 late arrivals at SS and early ones at FF with the 5% derates. On that
 basis r11 gave about 580 ps at SS for the top's registers. The Liberty
 views leave out the BUFx2 driver, and the arrivals in their reports are
@@ -204,9 +206,9 @@ synchronizer, which releases them on its clock. Behind the synchronizers
 all logic has synchronous reset, because ASAP7's scan flops have none,
 so each clock must run while its reset is held. The bench holds
 ``rst_n`` low for 4 to 6 ``clk`` cycles and ``ring_rst_n`` for 2 to 3
-``ring_clk`` cycles. The pins need no timing relation to the clocks.
+``ring_clk`` cycles, or for 1.6 ns with no ``ring_clk`` edge inside. The pins need no timing relation to the clocks.
 Sign-off bounds each pin to its synchronizer at 941 ps without a hold
-check, with +346.7 ps of recovery slack at SS (r15). ``scan_mode`` high
+check, with +346.4 ps of recovery slack at SS (r16). ``scan_mode`` high
 holds both synchronized resets inactive.
 
 The interface (Transfers, copies and resets) specifies each reset alone,
@@ -274,9 +276,9 @@ and the 941 ps bound without hold of Resets above.
 Each delay counts from the mean clock arrival at the block's registers,
 not from the clock pin. The SDC takes its clock with ``at_mean_arrival``
 (see ``signoff help timing``), which adds a reference pin on the
-register nearest the mean at every corner (in r15
-``u_collect/word_behind[304]``, ``u_collect/word_behind[50]`` and
-``u_core_reset_sync/sync_q`` for ``clk`` at SS, TT and FF, and
+register nearest the mean at every corner (in r16
+``u_collect/word_q[55]``, ``u_sorter/first_q[30]`` and
+``u_arbiter/g_entry[0].overlap_q[14]`` for ``clk`` at SS, TT and FF, and
 ``u_config_ring/transfer_data[143]`` for ``ring_clk`` at all three).
 The chip is expected to balance its clock to the block's latency, so the
 latency itself costs the ports nothing.
@@ -298,18 +300,18 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a
 5 fF load, with 28 ps setup and 8 ps hold uncertainty and 5% early and
 late derates. The views leave out the driver (Views below), and the chip
 applies its real drivers and loads. The measured port slacks in ``func``
-are (r15, ps):
+are (r16, ps):
 
 ================  =========  ========  ========
 ports             setup, SS  hold, SS  hold, FF
 ================  =========  ========  ========
-track inputs      +152.3     +85.0     +23.6
-tau outputs       +68.6      +92.2     +45.9
-ring inputs       +5,731     +43.9     +28.1
-ring outputs      +5,762     +168.8    +79.0
+track inputs      +152.0     +86.4     +22.4
+tau outputs       +70.9      +93.5     +47.9
+ring inputs       +5,728     +46.1     +30.0
+ring outputs      +5,764     +167.4    +77.4
 ================  =========  ========  ========
 
-The tau outputs are the tight side, with ``tau_last`` 68.6 ps inside its
+The tau outputs are the tight side, with ``tau_last`` 70.9 ps inside its
 budget at SS.
 
 Scan
@@ -317,7 +319,7 @@ Scan
 
 All flops but the synchronizers are scan flops, and no chain mixes the
 two clocks. The chains are stitched by the flow, and their lengths come
-from the plan, Test, and the shift simulation of the routed top (r15):
+from the plan, Test, and the shift simulation of the routed top (r16):
 
 =======  ============  ========================================  ================================
 chain    shift clock   flops                                     ports
@@ -342,8 +344,8 @@ Shift runs at 100 MHz. The ``shift`` constraints set both clocks to 10
 ns, ``scan_en`` and ``scan_mode`` to 1, and 4 ns each way on all ports,
 on ``ring_clk`` for ``scan_in[4]`` and ``scan_out[4]`` and on ``clk``
 for the rest. A full load of chains 0 to 3 takes 13,446 shift cycles
-(134.5 us). Shift met at SS, TT and FF in r15, the worst setup being
-the reset pins' 941 ps bound (+346.7 ps) and the worst hold +4.6 ps at
+(134.5 us). Shift met at SS, TT and FF in r16, the worst setup being
+the reset pins' 941 ps bound (+346.4 ps) and the worst hold +7.1 ps at
 FF. There is no capture mode in the constraints, so capture with
 ``scan_mode`` high and ``scan_en`` low is not timed at speed.
 
@@ -404,24 +406,20 @@ or end at registers and touch no SRAM.
 
 Sign-off takes each SRAM at 7.05 mW, the 5.85 mW of its Liberty at this
 workload plus the limits' 1.2 mW. That is more than the 1.2 mW that the
-requirements give, so the block's power (167.9 mW), the current per rail
+requirements give, so the block's power (167.7 mW), the current per rail
 and both of the top's IR figures are pessimistic estimates.
 
 Open
 ----
 
 The block is signed off at both levels (``SIGNOFF PASS`` for the tile
-and the top in r15). These remain:
+and the top in r16). These remain:
 
-- The registers that face ``u_tile_10`` see ``clk`` 25.9 ps after its
-  clock pin plus insertion at SS in r15, against a target of 20 ps,
-  after three attempts (signoff/pending). Flat timing across every tile
-  pin passes at SS and FF, and the block's ports do not depend on it.
 - The SRAM power in the IR check is above the requirements' figure, so
   the SRAM drop is pessimistic (Estimates above).
-- The ECO stage routes all signal wires again (21 minutes in r15), since
+- The ECO stage routes all signal wires again (20 minutes in r16), since
   the router fails on an incremental route of the routed top (r10d).
 - Procedures are repeated between flow scripts and between two benches,
   and the bench is at sign-off's limit of twelve runs.
-- The views were written by ``make handoff`` in r15 (30 views, every
+- The views were written by ``make handoff`` in r16 (30 views, every
   one in build/handoff/MANIFEST), and no chip-level run has read them.

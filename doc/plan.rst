@@ -353,8 +353,9 @@ sits midway between its two children, both branches of a node have the
 same number of buffers, and no buffer drives more than 80 um of wire.
 The farthest leaf is nine buffers from the pin, about 360 ps at SS.
 
-Each tile clock pin has a BUFx24 of its own, 3 um into the spine, fed
-from the node above its column's leaf. The registers are grouped by
+Each tile clock pin has a driver of its own, 3 um into the spine, fed
+from the node above its column's leaf, a BUFx24 until the ECO stage
+chooses it (below). The registers are grouped by
 region; those that face a tile of their own column form a group for that
 tile, the arbiter's registers form one group wherever they lie, and the
 west strip is split at the spine axis. Each group, each clock gate and
@@ -384,11 +385,22 @@ of a line that ended at the east tile, and waited at every tap for the
 east end with up to 25 buffers (r10, about 620 ps at SS). The tree
 brings every tile pin to about the same arrival (562 to 569 ps at SS
 with the insertion), and the taps need 0 to 10 delay buffers, 255 in all
-(r12). The registers see the clock at about 580 ps at SS. Routed, the
-facing registers are 6 to 23 ps later than their tile at SS and 6 to 16
-ps earlier at FF (r12c), and 9 to 26 ps later and 2 to 14 ps earlier in
-release 1.2 (r15), which is over the 20 ps target at one tile
-(signoff/pending).
+(r12). The registers see the clock at about 580 ps at SS.
+
+Routing moves these arrivals by more than the estimate shows. Between
+two routings of the same tree (r13 and r15) the upper levels differed by
+up to 9 ps at SS, and in r15 the facing registers of ``u_tile_10``, most
+of them spine registers on the taps of the next two columns, came 24 ps
+after its pin plus insertion once routed and 26 ps after the ECO stage
+had routed every wire again. The ECO stage therefore chooses each tile's
+clock driver on the extracted wires of the routed top, from BUFx6f to
+BUFx24 in each Vt or a delay buffer ahead of a BUFx24, so that the
+tile's facing registers are centred on its pin plus insertion at SS and
+FF (flow/top/eco.tcl). The driver keeps its input pin, so the long net
+above it keeps its extracted parasitics while the candidates are timed.
+In r16 every driver became an RVT buffer, and the facing registers are
+6.8 to 11.2 ps after their tile at SS and 8.0 to 12.7 ps before it at FF
+(``check-tile-pins``).
 
 The tile's own tree is built by the tree builder from its clk pin, with
 BUFx12 buffers and clock wires on M4 to M6; the 35 clock gates are sinks
@@ -544,6 +556,10 @@ b76b9cd    Three faults of the configuration handshakes (r15): a frame is
            tagged at its first track word or its aligned ``last``, the ring's
            transfer request is gated by its reset, and the status handshake is
            reset by the ring reset alone.
+10297ce    The status-word assertion in ``ttf_top`` watches the word only while
+           the ring's synchronized reset is high, so an acknowledge from before
+           a short ring reset no longer fails it (r16). Synthesis removes the
+           assertion, and the netlist is unchanged.
 =========  ====================================================================
 
 Release
@@ -554,9 +570,9 @@ clean checkout by ``make signoff`` at 8 threads, with the same layouts as
 r12 and r12c, and pass their whole ``signoff`` runs and ``signoff run
 --release`` at both levels. Every own script passes. The hand-off views
 come from ``make handoff`` on the same build (runs/r13_release.rst), and
-doc/integration.rst describes them. One target of this plan is missed:
-the registers that face ``u_tile_10`` are 22.5 ps after its clock pin
-plus insertion at SS, against 20 ps (Clocks above).
+doc/integration.rst describes them. One target of this plan was missed
+in 1.0: the registers that face ``u_tile_10`` were 22.5 ps after its
+clock pin plus insertion at SS, against 20 ps (Clocks above).
 
 Release 1.1 (ECO 1)
 -------------------
@@ -579,6 +595,20 @@ before any clock edge, and the status handshake is reset by the ring
 reset alone. The top was built again by a new run (r15,
 runs/r15_handshakes.rst) from an empty build folder, with the tile as in
 r13. The top passes its whole ``signoff`` run with setup +5.2 ps at SS
-and hold +4.6 ps at FF, and the own scripts pass. The registers that
-face ``u_tile_10`` are now 25.9 ps after its clock pin plus insertion at
-SS, against 20 ps (Clocks above).
+and hold +4.6 ps at FF, and the own scripts pass. In 1.2 the registers
+that face ``u_tile_10`` were 25.9 ps after its clock pin plus insertion
+at SS, against 20 ps (Clocks above).
+
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of release 1.2 (RTL freeze and Clocks
+above). The status-word assertion watches the word only while the
+ring's synchronized reset is high, and the top's ECO stage chooses each
+tile's clock driver on the extracted wires. Synthesis wrote release
+1.2's netlist again, so the top is r15's routed database through the new
+ECO stage (r16, runs/r16_tile_pins.rst), and the tile is unchanged. The
+top passes its whole ``signoff`` run and ``signoff run --release`` with
+setup +7.0 ps at SS and hold +7.1 ps at FF, and the own scripts pass.
+Every tile's facing registers are within 12.7 ps of its clock pin plus
+insertion at SS and FF, so every target of this plan is met.

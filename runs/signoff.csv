@@ -17,16 +17,16 @@ ttf_tile,wire_length_um,143851
 ttf_top,bench_event_interval_cycles,64
 ttf_top,bench_latency_cycles,158
 ttf_top,bench_latency_spread_cycles,0
-ttf_top,cell_area_um2,5882.01
+ttf_top,cell_area_um2,5879.05
 ttf_top,core_area_um2,113936
 ttf_top,die_area_um2,115488
 ttf_top,excepted_endpoints,1912
 ttf_top,exceptions,8
-ttf_top,hold_slack_ns,0.004556
+ttf_top,hold_slack_ns,0.007093
 ttf_top,max_delays_ns,0.941
 ttf_top,period_ns,0.941
-ttf_top,power_mw,167.933
-ttf_top,setup_slack_ns,0.005239
+ttf_top,power_mw,167.651
+ttf_top,setup_slack_ns,0.006989
 ttf_top,synth_cells,26095
 ttf_top,timed_endpoints,37491
-ttf_top,wire_length_um,504148
+ttf_top,wire_length_um,504083

@@ -50,5 +50,6 @@ r15  ttf_tile  routed, empty build folder    0 (+20.8)  0         +10.8   0     
 r15  ttf_top   global route                  0 (+2.6)   0         +13.8   0                                  r15_handshakes.rst
 r15  ttf_top   routed, before ECO            -3.2       -4.6      +3.8    0         0                        r15_handshakes.rst
 r15  ttf_top   release 1.2, ECO stage        0 (+5.2)   0         +4.6    0         0    115,488 um^2 die    r15_handshakes.rst
+r16  ttf_top   release 1.3, ECO stage        0 (+7.0)   0         +7.1    0         0    115,488 um^2 die    r16_tile_pins.rst
 ===  ========  ============================  =========  ========  ======  ========  ===  ==================  =======================
 
